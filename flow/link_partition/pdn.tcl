@@ -22,10 +22,12 @@ add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
 
 # the small SRAMs meet one or two M6 straps, so their 1 mW each came down
-# through few vias and dropped 0.9 %. Wide straps at 1.08 um give them four
-# cuts at each M6 crossing and over twice the crossings.
+# through few vias and dropped 0.9 %. Straps every 0.54 um give them over
+# four times the M6 crossings. They keep the 0.12 um width, because a wider
+# strap gets vias whose M4 pad takes the pin's full 0.096 um height, an even
+# multiple of the M4 width that the deck forbids (M4.W.3).
 define_pdn_grid -name sram_small -voltage_domains CORE -macro -cells {fakeram7_64x.* fakeregfile.*} -halo {1.0 1.0 1.0 1.0}
-add_pdn_stripe -grid sram_small -layer M5 -width 0.216 -spacing 0.072 -pitch 1.08 -offset 0.4
+add_pdn_stripe -grid sram_small -layer M5 -width 0.12 -spacing 0.072 -pitch 0.54 -offset 0.4
 add_pdn_connect -grid sram_small -layers {M4 M5}
 add_pdn_connect -grid sram_small -layers {M5 M6}
 
