@@ -26,8 +26,23 @@ global_route -end_incremental
 estimate_parasitics -global_routing
 report_stage global_route_repaired
 
+# the router goes on from its own wires when a call leaves violations, which
+# at the partitions' pin edges can take a second call
 lassign [split $signal_layers -] bottom_layer top_layer
-detailed_route -output_drc $flow_out/reports/route.drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
+proc route_until_clean {bottom_layer top_layer} {
+    set report $::flow_out/reports/route.drc.rpt
+    for {set call 1} {$call <= 3} {incr call} {
+        detailed_route -output_drc $report -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
+        set source [open $report]
+        set violations [regexp -all -line {^violation type} [read $source]]
+        close $source
+        if {$violations == 0} {
+            return
+        }
+    }
+}
+
+route_until_clean $bottom_layer $top_layer
 check_antennas -report_file $flow_out/reports/route.antenna.rpt
 
 # saved ahead of extraction, which drops the router's patches
@@ -44,7 +59,7 @@ if {[worst_slack -min] < $eco_hold_margin} {
     detailed_placement
     global_connect
     global_route -end_incremental
-    detailed_route -output_drc $flow_out/reports/route.drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
+    route_until_clean $bottom_layer $top_layer
     check_antennas -report_file $flow_out/reports/route.antenna.rpt
     save_stage route
     extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
