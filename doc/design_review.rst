@@ -298,6 +298,18 @@ are proposed and are not yet in the plan or the contract.
      - Gate ``apb_pready`` with the asynchronously asserted synchronizer
        output, or state in the interface that it falls at the first edge.
      - bench run reset_sweep (``presetn`` falling in each cycle of an access)
+   * - R10
+     - In the workload run the +X egress has sent its local message and waits
+       for straight transit, while the -X ingress holds straight and turn
+       flits with credits for both. Round-robin departure alternates them,
+       so the straight lane gets 0.5 flits per cycle and the egress idles in
+       every other cycle.
+     - high
+     - The straight queue departs first and the others share the remaining
+       cycles in round robin. A turn flit's Y egress has straight transit of
+       its own and the turn landing buffer to draw on, and the X egress has
+       no other transit source.
+     - bench run workload (``flits_per_cycle``)
 
 Recomputed budgets
 ~~~~~~~~~~~~~~~~~~

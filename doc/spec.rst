@@ -167,7 +167,8 @@ Link partition
      - the credited receive buffer of 64 flit slots, shared by four queues in
        arrival order (straight, turn +Y, turn -Y, eject) that are linked in
        flops, with a bypass for an empty queue. One flit leaves per cycle, from
-       a queue whose lane holds a credit.
+       a queue whose lane holds a credit, the straight queue first and the
+       others in round robin.
      - four ``fakeregfile_64x64``
    * - ``transit_landing``
      - the egress end of the transit lanes, a straight and a turn landing

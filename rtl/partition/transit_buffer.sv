@@ -88,7 +88,8 @@ module transit_buffer (
     end
   end
 
-  // round robin after the last grant
+  // the straight queue first, because its egress gets transit from this
+  // buffer alone, and the others in round robin after the last grant
   always_comb begin
     pick = 1'b0;
     granted_queue = 2'd0;
@@ -99,6 +100,10 @@ module transit_buffer (
         pick = 1'b1;
         granted_queue = candidate;
       end
+    end
+    if (eligible[0]) begin
+      pick = 1'b1;
+      granted_queue = 2'd0;
     end
   end
 
