@@ -125,22 +125,22 @@ $(BUILD)/%/final.png: $(BUILD)/%/final.odb flow/lib/picture.tcl
 	    $(OPENROAD) -no_splash -exit flow/lib/picture.tcl > $(@D)/picture.log 2>&1 || { tail -20 $(@D)/picture.log; exit 1; }
 
 # hand-off views: LEF, Liberty, netlist and SPEF for each corner. They come
-# from the final database, and until that exists from the latest stage present
-# (route, cts, then place), so that the top can start early.
-view_stage = $(firstword $(foreach stage,final route cts place,$(if $(wildcard $(BUILD)/$(1)/$(stage).odb),$(stage))))
+# from the final database, which is brought up to date first. VIEW_STAGE=cts
+# takes them from the tree instead, so that the top can start early.
+VIEW_STAGE ?= final
 
 views-%: $(BUILD)/%/views.done
 	@echo "views of $* from its $$(cat $<) stage"
 
-$(BUILD)/%/views.hash: FORCE
-	@$(HASH) $@ $(BUILD)/$*/$(call view_stage,$*).def $(VIEW_INPUTS) --text $(call view_stage,$*)
+$(BUILD)/%/views.hash: $(BUILD)/%/$(VIEW_STAGE).odb FORCE
+	@$(HASH) $@ $(BUILD)/$*/$(VIEW_STAGE).def $(VIEW_INPUTS) --text $(VIEW_STAGE)
 
 $(BUILD)/%/views.done: $(BUILD)/%/views.hash
 	rm -f $@
-	$(call layout_view,$*,ss,$(call view_stage,$*),$(@D))
-	$(call layout_view,$*,tt,$(call view_stage,$*),$(@D))
-	$(call layout_view,$*,ff,$(call view_stage,$*),$(@D))
-	echo $(call view_stage,$*) > $@
+	$(call layout_view,$*,ss,$(VIEW_STAGE),$(@D))
+	$(call layout_view,$*,tt,$(VIEW_STAGE),$(@D))
+	$(call layout_view,$*,ff,$(VIEW_STAGE),$(@D))
+	echo $(VIEW_STAGE) > $@
 
 # equivalence of the last netlist of the flow to the RTL
 equiv-%: $(BUILD)/%/equiv.pass
