@@ -51,3 +51,62 @@ taken into the design. Longest-queue-first departure is the next RTL change
 proposed; about 5% then remains in the single departure per cycle shared by
 the straight and turn lanes and in head fetches at phase changes, which a
 second departure path for the straight queue would address.
+
+Third attempt
+-------------
+
+A trace of the +X egress with the longest-queue-first copy showed the
+remaining idle cycles. With its local message sent, the egress took one
+straight flit in every other cycle while the -X ingress held 6 or 7 straight
+flits and 11 to 13 straight lane credits: the turn +Y queue was longer, so
+longest-queue-first alternated the two. The X egress gets transit from the
+opposite ingress alone, while a Y egress also has straight transit, so the
+straight queue now leaves first and the other queues share the rest in
+round robin (review item R10). Two further changes were measured on top of
+it in scratch copies: 8 eject credits with 8-entry collection buffers, since
+a Y ingress stalled for want of eject credits, and a read of an empty local
+head ahead of the host's enqueue.
+
+The figures below come from a scratch Verilator build of the committed bench
+with probes, on the four seeds shown, so they differ from sign-off's
+simulator by seed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - seeds 1 to 4
+     - mean
+   * - committed before this change
+     - 3.483, 3.534, 3.551, 3.622
+     - 3.548
+   * - straight queue first (taken)
+     - 3.792, 3.758, 3.814, 3.739
+     - 3.776
+   * - that, with 8 eject credits
+     - 3.830, 3.803, 3.843, 3.765
+     - 3.810
+   * - that, with the 16-entry straight landing
+     - 3.831, 3.858, 3.850, 3.743
+     - 3.821
+   * - longest queue first, 16-entry landing
+     - 3.840, 3.827, 3.819, 3.751
+     - 3.809
+   * - that, with 8 eject credits
+     - 3.829, 3.843, 3.815, 3.584
+     - 3.768
+   * - straight first, 8 eject credits, local head read first
+     - 3.806, 3.806, 3.810, 3.670
+     - 3.773
+
+Only the straight-first departure is taken into the design: it costs no
+cells. The eject credits would add 4,096 flops to the spine and the larger
+landing 2,048 to each partition, for about 0.04 flits per cycle. In the
+straight-first copy the X egresses still idle 101 to 148 of 2,048 window
+cycles, every one with the opposite straight queue empty, mostly while the
+local head is not yet read (55 to 87) or the next phase's queue is loading
+(20 to 48). The Y egresses idle 58 to 85 cycles with neither transit lane
+holding a flit. The schedule runs every link at exactly its capacity, so an
+idle slot is never made up, and the goal of 4.0 needs a design in which no
+egress idles at all in steady state. That is the third attempt that missed
+it, so the goal stays listed with its best figure and this cause.
