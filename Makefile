@@ -241,7 +241,7 @@ $(BUILD)/shuffle_top/flat/%.summary.txt: $(BUILD)/shuffle_top/final.odb $(PARTIT
 
 .PHONY: check-floorplan-top flat-timing-shuffle_top
 
-# the top's synthesis reads the partition's views, from its latest stage
+# the top's synthesis reads the partition's views
 $(BUILD)/shuffle_top/synth.hash: | $(BUILD)/link_partition/views.done
 
 # every level to GDS, the whole sign-off of each, and the project's own checks

@@ -513,8 +513,17 @@ with the RTL. A core of 10,758 / 0.54 = 19,922 um2 at the same aspect ratio
 (1.347) is 163.8 x 121.6 um, and with the 1.08 um core margin the partition
 die is 166.0 x 123.8 um (20,551 um2). The top die is then
 2 x 166.0 + 64 + 2 x 5.4 = 406.8 um wide and 2 x 123.8 + 8.1 + 2 x 6.1 = 267.9 um
-tall (109,000 um2), a ratio of 1.52. The current layouts keep the larger
-outline; the next layout of both levels takes the derived one.
+tall (109,000 um2), a ratio of 1.52.
+
+On the kit's grid of 0.054 um sites and 0.27 um rows the derived outline is
+165.996 x 123.93 um, where the partition with the straight-first departure
+(review item R10) routed at 54.04%, since routing adds buffers. With 20 more
+sites and one more row (167.076 x 124.2 um) it routed at 53.7%, and the top
+(408.996 x 268.65 um) routed without a marker once the partition's pins kept
+a free track between them over the lower 55% of the inner edge. That layout
+passed the partition's whole sign-off, but the top's simulation of its final
+netlist failed one bench run (neighbour), for a cause not yet found. The
+layouts therefore keep the outline of 174.528 x 130.14 um for now.
 
 The spine holds 56 flits of buffering and lane registers (turn and
 collection buffers of 16 flits each, 8 lane registers, 2 merge registers, 6
