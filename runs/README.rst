@@ -128,9 +128,45 @@ the file named in its first column.
    * - 08
      - bench workload
      - simulation
-     - 3.90, then 3.58 flits per cycle
+     - 3.90, then 3.58, then 3.78 flits per cycle
      -
      -
      -
      -
      -
+   * - 09
+     - partition, commit 309ecef
+     - sign-off, PASS
+     - +72.1
+     - 0
+     - +8.5
+     - 0
+     - 0
+     - 35,879, 6,410
+   * - 09
+     - top, commit 309ecef
+     - sign-off, OPEN (goal)
+     - +132.3
+     - 0
+     - +6.3
+     - 0
+     - 0
+     - 50,734, 8,379
+   * - 09
+     - partition, 167.076 x 124.2 um
+     - sign-off, PASS
+     - +53.7
+     - 0
+     - +10.8
+     - 0
+     - 0
+     - 37,086, 6,470
+   * - 09
+     - top, 408.996 x 268.65 um
+     - sign-off, gatesim failed
+     - +124.3 (flow)
+     - 0
+     - +4.6 (flow)
+     - 0
+     - 0
+     - 46,706, 8,070
