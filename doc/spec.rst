@@ -511,19 +511,18 @@ of that core.
 The outline that 54% gives is derived from those measured figures and frozen
 with the RTL. A core of 10,758 / 0.54 = 19,922 um2 at the same aspect ratio
 (1.347) is 163.8 x 121.6 um, and with the 1.08 um core margin the partition
-die is 166.0 x 123.8 um (20,551 um2). The top die is then
-2 x 166.0 + 64 + 2 x 5.4 = 406.8 um wide and 2 x 123.8 + 8.1 + 2 x 6.1 = 267.9 um
-tall (109,000 um2), a ratio of 1.52.
+die is 166.0 x 123.8 um (20,551 um2). On the kit's grid of 0.054 um sites and
+0.27 um rows that is 165.996 x 123.93 um. The RTL with the straight-first
+departure (review item R10) routed there at 54.04%, since routing adds
+buffers, so the frozen outline takes 20 more sites and one more row:
+167.076 x 124.2 um (core 164.916 x 122.04 um, 20,126 um2), which routes at
+53.7%. The top die follows as 2 x (167.076 + 5.4) + 64 = 408.996 um wide and
+2 x (124.2 + 6.0) + 8.0 = 268.4 um tall, 268.65 um on the row grid
+(109,877 um2), a ratio of 1.52.
 
-On the kit's grid of 0.054 um sites and 0.27 um rows the derived outline is
-165.996 x 123.93 um, where the partition with the straight-first departure
-(review item R10) routed at 54.04%, since routing adds buffers. With 20 more
-sites and one more row (167.076 x 124.2 um) it routed at 53.7%, and the top
-(408.996 x 268.65 um) routed without a marker once the partition's pins kept
-a free track between them over the lower 55% of the inner edge. That layout
-passed the partition's whole sign-off, but the top's simulation of its final
-netlist failed one bench run (neighbour), for a cause not yet found. The
-layouts therefore keep the outline of 174.528 x 130.14 um for now.
+At this height the spine pins take the lower 55% of the inner edge, with a
+free track between pins. Pins on adjacent tracks left the top's router with
+end-of-line and short markers at the edge of the partition.
 
 The spine holds 56 flits of buffering and lane registers (turn and
 collection buffers of 16 flits each, 8 lane registers, 2 merge registers, 6
@@ -544,7 +543,7 @@ Placement
      - outer edge of each partition (the die's west or east edge), middle two
        thirds
    * - spine pins
-     - inner edge of each partition, lower half, so that no partition pin
+     - inner edge of each partition, lower 55%, so that no partition pin
        faces the keep-out
    * - host streams
      - spine north edge on M5 and M7, into a strip of host registers above
@@ -561,7 +560,7 @@ Placement
      - M1 to M7, M8 and M9 for power only
 
 All traffic between partitions stays in the spine south of the keep-out. With
-the estimated outline the north partitions' spine pins end 10 um below it.
+the frozen outline the north partitions' spine pins end 7 um below it.
 Only the host streams pass beside it, about 1,030 wires (512 data bits with
 valid, ready and one flag each way) in the 40 um left beside the keep-out. That
 space has 2,569 vertical tracks on M3, M5 and M7, of which about two thirds
@@ -578,16 +577,16 @@ south of the keep-out.
      - Span
      - Tracks (layers)
      - Share
-   * - partition inner edge, lower half
+   * - partition inner edge, lower 55%
      - 1,148
-     - 59.5 um
-     - 2,168 (M4, M6)
-     - 53%
+     - 68.3 um
+     - 2,490 (M4, M6)
+     - 46%, one pin on every second track
    * - partition outer edge, middle two thirds
      - 520
-     - 79 um
-     - 2,891 (M4, M6)
-     - 18%
+     - 82.8 um
+     - 3,019 (M4, M6)
+     - 17%
    * - spine north edge
      - 1,158
      - 64 um

@@ -130,8 +130,10 @@ set_io_pin_constraint -pin_names [lsearch -all -inline -not -exact $east_pins cl
 constrain_buses $west_pins
 constrain_buses $east_pins
 place_pin -pin_name clk -layer [lindex $pin_layers_horizontal 0] -location [list $die_width [expr {$die_height / 2}]] -force_to_die_boundary
+# a free track between pins, since pins on adjacent tracks left the top's
+# router with end-of-line and short markers at the partition edge
 place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical -corner_avoidance 2 \
-    -min_distance 1 -min_distance_in_tracks
+    -min_distance 2 -min_distance_in_tracks
 
 # well taps
 tapcell -tapcell_master $tap_cell -endcap_master $tap_cell -distance $tap_distance \

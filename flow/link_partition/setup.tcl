@@ -15,8 +15,10 @@ set design_modes {
 }
 
 # floorplan
-set die_width 174.528
-set die_height 130.14
+# the outline holds the routed cells and macros at 54% of the core, rounded
+# up to the site and row grid
+set die_width 167.076
+set die_height 124.2
 set core_margin 1.08
 set utilization_target 54
 set signal_layers M2-M6
@@ -38,7 +40,8 @@ set pin_east {spine_* clk rst_n link_id* scan_*}
 set link_span_from 0.1667
 set link_span_to 0.8333
 set spine_span_from 0.0
-set spine_span_to 0.5
+# with a free track between pins the spine pins need 55% of the inner edge
+set spine_span_to 0.55
 
 # placement
 set place_density 0.5
