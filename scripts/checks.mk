@@ -16,10 +16,14 @@ RESET_MODELS = $(sort $(wildcard sim/macros/*.sv sim/cells/*.sv))
 SCAN_SHIFT = $(PYTHON) scripts/scan_shift.py --simulator "$(SIMULATE)" --models $(SCAN_MODELS)
 RESET_CHECK = $(PYTHON) scripts/reset_check.py --simulator "$(SIMULATE)"
 CHECK_LAYOUT = $(PYTHON) scripts/check_layout.py
+BENCH_SEEDS = $(PYTHON) scripts/bench_seeds.py --simulator "$(SIMULATE_SINGLE)"
+BENCH_SEED_COUNT ?= 20
+BENCH_JOBS ?= 12
 
 PROJECT_CHECKS = check-scan check-reset check-utilization check-vt
 PROJECT_CATCHES = $(addsuffix -catches,$(PROJECT_CHECKS))
-.PHONY: $(PROJECT_CHECKS) $(PROJECT_CATCHES) check-scan-link_partition check-scan-shuffle_top
+.PHONY: $(PROJECT_CHECKS) $(PROJECT_CATCHES) check-scan-link_partition check-scan-shuffle_top \
+	bench-seeds bench-seeds-catches
 
 # scan shift through every chain, at the top once it is placed
 check-scan: check-scan-link_partition $(if $(wildcard $(BUILD)/shuffle_top/place.odb),check-scan-shuffle_top)
@@ -75,3 +79,17 @@ check-vt: $(BUILD)/link_partition/$(LAYOUT_STAGE).odb $(BUILD)/shuffle_top/$(LAY
 check-vt-catches:
 	$(CHECK_LAYOUT) vt --limit $(SLVT_LIMIT) --level tests/cases/bad_vt.def tests/cases/bad_vt_top.def \
 	    --expect-failures tests/cases/bad_vt.expected
+
+# every bench test over seeds of its own, beyond the one seed a test of the sign-off runs
+BENCH_FILES = $(sort $(wildcard sim/macros/*.sv sim/cells/*.sv)) $(shuffle_top_RTL) \
+	tb/shuffle_tb_pkg.sv tb/shuffle_scoreboard_pkg.sv tb/apb_master.sv tb/host_source.sv \
+	tb/host_sink.sv tb/link_peer.sv tb/tb_shuffle_top.sv
+
+bench-seeds:
+	$(BENCH_SEEDS) --sources $(BENCH_FILES) --top tb_shuffle_top --runs tb/runs.txt \
+	    --seeds $(BENCH_SEED_COUNT) --jobs $(BENCH_JOBS) --out $(CHECKS_OUT)/bench_seeds
+
+bench-seeds-catches:
+	$(BENCH_SEEDS) --sources tests/cases/bad_bench_tb.sv --top bad_bench_tb --runs tests/cases/bad_bench_runs.txt \
+	    --first-seed 1 --seeds 4 --jobs 4 --out $(CHECKS_OUT)/bad_bench_seeds \
+	    --expect-failures tests/cases/bad_bench.expected
