@@ -20,10 +20,9 @@ BENCH_SEEDS = $(PYTHON) scripts/bench_seeds.py --simulator "$(SIMULATE_SINGLE)"
 BENCH_SEED_COUNT ?= 20
 BENCH_JOBS ?= 12
 
-PROJECT_CHECKS = check-scan check-reset check-utilization check-vt
+PROJECT_CHECKS = check-scan check-reset check-utilization check-vt bench-seeds
 PROJECT_CATCHES = $(addsuffix -catches,$(PROJECT_CHECKS))
-.PHONY: $(PROJECT_CHECKS) $(PROJECT_CATCHES) check-scan-link_partition check-scan-shuffle_top \
-	bench-seeds bench-seeds-catches
+.PHONY: $(PROJECT_CHECKS) $(PROJECT_CATCHES) check-scan-link_partition check-scan-shuffle_top
 
 # scan shift through every chain, at the top once it is placed
 check-scan: check-scan-link_partition $(if $(wildcard $(BUILD)/shuffle_top/place.odb),check-scan-shuffle_top)
