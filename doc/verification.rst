@@ -126,6 +126,10 @@ far allow and fails when none is left, so a flit sent in the wrong phase is
 found once a few local flits have pinned the alignment. A local flit is
 judged only when the link was up and ``tx_ready`` high for the 8 cycles
 before it appeared, so that no stall or outage hides its admission cycle.
+The first three flits after a link comes up again are not judged, because
+the block keeps up to three flits on its transmit side over a link reset
+and sends them once they are paid again, however long the neighbour takes
+to return the credits.
 
 Runs
 ----
@@ -133,7 +137,12 @@ Runs
 Each run takes ``+test=NAME`` and ``+seed=N``. Random ``tx_ready`` stalls
 and back-pressure on ``host_out`` are part of every run (in ``workload`` in
 its warm-up only). The cases in the last column are those of
-:doc:`design_review`.
+:doc:`design_review`. Sign-off runs each test from the seed of
+``tb/runs.txt``, and ``make bench-seeds`` runs each from 20 more seeds
+(1001 to 1020) in four states. The random stimulus of a seed depends on the
+compiled model as well: in sign-off's simulator a passive monitor bound into
+the model changed the traffic of a seed, so a gate-level run of a seed does
+not repeat the traffic of the RTL run of the same seed.
 
 .. list-table::
    :header-rows: 1
