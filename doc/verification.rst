@@ -436,3 +436,8 @@ follows, or change nothing that the interface defines.
      - not observable: after a queue of one flit is loaded nothing is left
        to read, and the next enqueue to it sets the read pointer before any
        read or write-back uses it
+   * - ``arrival_lane == granted_queue`` stuck at 1 in ``bypass``
+       (``transit_buffer``)
+     - not observable: an empty queue is eligible only for a flit arriving on
+       its own lane, so a grant to an empty queue already implies that the
+       lanes match
