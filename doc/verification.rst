@@ -441,3 +441,8 @@ follows, or change nothing that the interface defines.
      - not observable: an empty queue is eligible only for a flit arriving on
        its own lane, so a grant to an empty queue already implies that the
        lanes match
+   * - the reset of the head slot of transit queue 2 written to queue 0
+       (``transit_buffer``)
+     - not observable: the head slot of an empty queue is never read, because
+       a grant to an empty queue always passes the arriving flit around the
+       memory, and the first flit stored in the queue sets its head slot
