@@ -446,3 +446,8 @@ follows, or change nothing that the interface defines.
      - not observable: the head slot of an empty queue is never read, because
        a grant to an empty queue always passes the arriving flit around the
        memory, and the first flit stored in the queue sets its head slot
+   * - ``unload`` ignored for ``pointer_pending`` (``local_queue``)
+     - not observable: the pointer can stay pending for one cycle after an
+       unload and loads the read pointer from the link word, but the queue is
+       then inactive, empty and no longer current, so no read or write-back
+       follows, and the next load sets the read pointer before it is used
