@@ -451,3 +451,8 @@ follows, or change nothing that the interface defines.
        unload and loads the read pointer from the link word, but the queue is
        then inactive, empty and no longer current, so no read or write-back
        follows, and the next load sets the read pointer before it is used
+   * - ``read_returning`` reset to 1 (``phase_table``)
+     - not observable: the read data register is loaded in the first cycle
+       after a reset, with 0 unless the addressed entry is marked written. A
+       reset lasts at least two cycles at the partition and clears every mark
+       in the first, so the register keeps its reset value of 0.
