@@ -401,7 +401,8 @@ Mutants
 
 Sign-off draws mutants of the RTL and runs every test against them. The
 mutants that survived an earlier version of the testbench are caught as
-follows, or change nothing that the interface defines.
+follows, change nothing that the interface defines, or need more traffic than
+a simulation can run.
 
 .. list-table::
    :header-rows: 1
@@ -456,3 +457,8 @@ follows, or change nothing that the interface defines.
        after a reset, with 0 unless the addressed entry is marked written. A
        reset lasts at least two cycles at the partition and clears every mark
        in the first, so the register keeps its reset value of 0.
+   * - bit 26 of ``RX_FLITS`` stuck at 0 (``link_counters``)
+     - not reached in simulation: the bit first sets after 2\ :sup:`26`
+       (67,108,864) flits received on one link, which take at least as many
+       ``clk`` cycles (79 ms at 1.176 ns), about 850 times the length of
+       ``host``
