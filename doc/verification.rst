@@ -449,9 +449,9 @@ a simulation can run.
        memory, and the first flit stored in the queue sets its head slot
    * - ``unload`` ignored for ``pointer_pending`` (``local_queue``)
      - not observable: the pointer can stay pending for one cycle after an
-       unload and loads the read pointer from the link word, but the queue is
-       then inactive, empty and no longer current, so no read or write-back
-       follows, and the next load sets the read pointer before it is used
+       unload and load the read pointer from the link word. The queue is then
+       inactive, empty and no longer current, so no read or write-back
+       follows, and the next load sets the read pointer before it is used.
    * - ``read_returning`` reset to 1 (``phase_table``)
      - not observable: the read data register is loaded in the first cycle
        after a reset, with 0 unless the addressed entry is marked written. A
