@@ -170,3 +170,21 @@ the file named in its first column.
      - 0
      - 0
      - 46,706, 8,070
+   * - 10
+     - partition, 167.076 x 124.2 um, commit b451ca4
+     - sign-off, PASS
+     - +53.7
+     - 0
+     - +10.8
+     - 0
+     - 0
+     - 37,086, 6,470
+   * - 10
+     - top, 408.996 x 268.65 um, commit b451ca4
+     - sign-off, OPEN (goal)
+     - +135.4
+     - 0
+     - +5.2
+     - 0
+     - 0
+     - 46,706, 8,070
