@@ -238,7 +238,11 @@ X links of every node, whatever its coordinates. Because the remaining
 distance shrinks at each hop, every node on the way makes the same choice.
 
 A host flit whose destination is the node itself is dropped and counted in
-``SELF_DROPS``. A flit from a link is handled as follows, where ``dx`` and
+``SELF_DROPS``. A host flit addressed outside the torus (``dest_x >= size_x``
+or ``dest_y >= size_y``) is dropped and counted in ``OUTSIDE_DROPS``, and this
+check comes before the one for the node itself. A dropped flit takes no queue
+slot and no staging credit, and the other flit of its beat is steered as
+usual. A flit from a link is handled as follows, where ``dx`` and
 ``dy`` are its destination and ``L`` the link it arrived on.
 
 .. list-table::
@@ -404,7 +408,8 @@ no effect.
      - RW
      - 0
      - 3:0 ``node_x``, 7:4 ``node_y``, 11:8 ``size_x``, 15:12 ``size_y``;
-       a write while ``RUN`` is set is refused
+       a write while ``RUN`` is set, or with ``size_x`` or ``size_y`` outside
+       1 to 8, is refused
    * - 0x00C
      - ``PHASE_LEN``
      - RW
@@ -430,6 +435,11 @@ no effect.
      - RO
      - 0
      - 15:0 host flits addressed to this node, saturating
+   * - 0x020
+     - ``OUTSIDE_DROPS``
+     - RO
+     - 0
+     - 15:0 host flits addressed outside the torus, saturating
    * - 0x100 + 0x40·k
      - ``TX_FLITS``
      - RO

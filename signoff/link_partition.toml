@@ -16,26 +16,31 @@ sdc = ["constraints/link_partition/shift.sdc"]
 
 # the partition's own budgets: the top takes 70% of the period at the spine
 # pins, and 420 ps plus about 20 ps of its own wire at the link pins. In shift
-# mode the spine-side pins keep 70% of the 10 ns shift period.
+# mode the spine-side pins keep 70% of the 10 ns shift period, and the link
+# pins keep 440 ps, as the shift constraints give them.
 [[timing.port]]
 name = "rx_*"
+modes = ["func", "shift"]
 input_ns = [0.0, 0.440]
 output_ns = [0.0, 0.440]
 load_ff = 5
 
 [[timing.port]]
 name = "tx_*"
+modes = ["func", "shift"]
 input_ns = [0.0, 0.440]
 output_ns = [0.0, 0.440]
 load_ff = 5
 
 [[timing.port]]
 name = "up"
+modes = ["func", "shift"]
 output_ns = [0.0, 0.440]
 load_ff = 5
 
 [[timing.port]]
 name = "peer_up"
+modes = ["func", "shift"]
 input_ns = [0.0, 0.440]
 
 [[timing.port]]
@@ -52,6 +57,7 @@ output_ns = [0.0, 7.0]
 
 [[timing.port]]
 name = "*"
+modes = ["func", "shift"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
