@@ -244,10 +244,30 @@ $(BUILD)/shuffle_top/flat/%.summary.txt: $(BUILD)/shuffle_top/final.odb $(PARTIT
 # the top's synthesis reads the partition's views
 $(BUILD)/shuffle_top/synth.hash: | $(BUILD)/link_partition/views.done
 
-# every level to GDS, the whole sign-off of each, and the project's own checks
+# every level to GDS, the whole sign-off of each, and the project's own checks;
+# the top runs on fewer cores, because its whole run needs most of the memory
+SIGNOFF_FLAGS ?=
+SIGNOFF_CORES_link_partition ?= 8
+SIGNOFF_CORES_shuffle_top ?= 4
+
 signoff: finish-link_partition views-link_partition finish-shuffle_top
-	signoff run signoff/link_partition.toml --out $(BUILD)/signoff/link_partition
-	signoff run signoff/shuffle_top.toml --out $(BUILD)/signoff/shuffle_top
+	signoff run signoff/link_partition.toml -j $(SIGNOFF_CORES_link_partition) $(SIGNOFF_FLAGS) \
+	    --out $(BUILD)/signoff/link_partition
+	signoff run signoff/shuffle_top.toml -j $(SIGNOFF_CORES_shuffle_top) $(SIGNOFF_FLAGS) \
+	    --out $(BUILD)/signoff/shuffle_top
 	$(MAKE) --no-print-directory check-floorplan check-floorplan-top flat-timing-shuffle_top $(PROJECT_CHECKS)
 
 .PHONY: signoff
+
+# the drc deck runs on a sample of each die's windows, so other draws of the
+# sample cover more of the final layouts
+DRC_SEEDS ?= 2 3
+DRC_RUNS = $(foreach level,link_partition shuffle_top,$(foreach seed,$(DRC_SEEDS),drc-$(level)-$(seed)))
+
+drc-seeds: $(DRC_RUNS)
+
+drc-%:
+	signoff run signoff/$(word 1,$(subst -, ,$*)).toml --only drc --seed $(word 2,$(subst -, ,$*)) \
+	    -j $(SIGNOFF_CORES_$(word 1,$(subst -, ,$*))) --out $(BUILD)/signoff/drc_$*
+
+.PHONY: drc-seeds
