@@ -286,9 +286,12 @@ are proposed and are not yet in the plan or the contract.
      - A host flit addressed outside the torus has no outcome in the
        interface, so the testbench cannot check it.
      - low
-     - The DMA sends none (integration notes). The contract should still
-       give an outcome.
-     - none until an outcome is given
+     - Such a flit is dropped and counted in ``OUTSIDE_DROPS``, ahead of the
+       check for the node itself, and a ``NODE`` write with a ring of 0 or
+       more than 8 nodes is refused, so that no coordinate can alias another
+       destination's queue.
+     - bench runs host (flits outside the torus in X, Y and both, beside
+       valid ones) and registers (refused sizes, the new counter)
    * - R9
      - ``presetn`` falls just after a ``pclk`` edge at which ``apb_pready``
        is high. The APB side is reset synchronously, so ``apb_pready`` stays

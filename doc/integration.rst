@@ -187,8 +187,9 @@ What the block expects of the DMA
 The DMA writes host flits as described in :doc:`interface` (Host streams).
 The block also relies on the following.
 
-- Each flit's destination lies inside the torus that ``NODE`` describes. The
-  outcome for a host flit addressed outside it is not defined.
+- Each flit's destination lies inside the torus that ``NODE`` describes. A
+  host flit addressed outside it is dropped and counted in
+  ``OUTSIDE_DROPS``, which software should read as an error count.
 - The flits of a message are written in order, with ``msg_end`` set on the
   last. The block keeps their order per destination.
 - Messages for different links are interleaved. One partition takes at most

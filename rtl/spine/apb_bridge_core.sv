@@ -10,7 +10,7 @@ module apb_bridge_core (
   output logic        response_error,
   output logic        register_valid,
   output logic        register_write,
-  output logic [2:0]  register_word,
+  output logic [3:0]  register_word,
   output logic [15:0] register_wdata,
   input  logic [31:0] register_rdata,
   input  logic        register_error,
@@ -58,12 +58,12 @@ module apb_bridge_core (
     end
   end
 
-  assign target_register = word[9:3] == 7'd0;
+  assign target_register = (word[9:3] == 7'd0) | (word == 10'd8);
   assign target_config = ((word[9:6] == 4'b0001) & (word[3:2] == 2'b00)) | (word[9:8] == 2'b01);
 
   assign register_valid = (state == ACCESS) & target_register;
   assign register_write = write;
-  assign register_word = word[2:0];
+  assign register_word = word[3:0];
   assign register_wdata = wdata[15:0];
 
   assign config_valid = (state == ACCESS) & target_config;

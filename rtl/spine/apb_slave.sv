@@ -54,7 +54,7 @@ module apb_slave (
 
   // address map
   assign identity_space = apb_paddr[11:2] == 10'd0;
-  assign register_space = (apb_paddr[11:5] == 7'd0) & ~identity_space;
+  assign register_space = ((apb_paddr[11:5] == 7'd0) & ~identity_space) | (apb_paddr[11:2] == 10'd8);
   assign counter_space = (apb_paddr[11:8] == 4'h1) & (apb_paddr[5:4] == 2'b00);
   assign entry_space = apb_paddr[11:10] == 2'b01;
   assign forwarded = register_space | counter_space | entry_space;

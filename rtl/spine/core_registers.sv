@@ -3,7 +3,7 @@ module core_registers (
   input  logic        rst_n,
   input  logic        access_valid,
   input  logic        access_write,
-  input  logic [2:0]  access_word,
+  input  logic [3:0]  access_word,
   input  logic [15:0] access_wdata,
   output logic [31:0] access_rdata,
   output logic        access_error,
@@ -11,6 +11,7 @@ module core_registers (
   input  logic [3:0]  link_peer_up,
   input  logic [5:0]  phase_index,
   input  logic [1:0]  self_drops,
+  input  logic [1:0]  outside_drops,
   output logic        run,
   output logic [3:0]  node_x,
   output logic [3:0]  node_y,
@@ -20,27 +21,32 @@ module core_registers (
   output logic [6:0]  phase_count
 );
 
-  localparam logic [2:0] WORD_CTRL = 3'd1;
-  localparam logic [2:0] WORD_NODE = 3'd2;
-  localparam logic [2:0] WORD_PHASE_LEN = 3'd3;
-  localparam logic [2:0] WORD_PHASE_COUNT = 3'd4;
-  localparam logic [2:0] WORD_STATUS = 3'd5;
-  localparam logic [2:0] WORD_PHASE_NOW = 3'd6;
-  localparam logic [2:0] WORD_SELF_DROPS = 3'd7;
+  localparam logic [3:0] WORD_CTRL = 4'd1;
+  localparam logic [3:0] WORD_NODE = 4'd2;
+  localparam logic [3:0] WORD_PHASE_LEN = 4'd3;
+  localparam logic [3:0] WORD_PHASE_COUNT = 4'd4;
+  localparam logic [3:0] WORD_STATUS = 4'd5;
+  localparam logic [3:0] WORD_PHASE_NOW = 4'd6;
+  localparam logic [3:0] WORD_SELF_DROPS = 4'd7;
+  localparam logic [3:0] WORD_OUTSIDE_DROPS = 4'd8;
 
   logic        write_ctrl;
   logic        write_node;
   logic        write_phase_length;
   logic        write_phase_count;
   logic        node_refused;
+  logic        size_refused;
   logic        length_refused;
   logic        count_refused;
   logic [7:0]  status;
   logic [15:0] drop_count;
   logic [16:0] drop_sum;
+  logic [15:0] outside_count;
+  logic [16:0] outside_sum;
 
   // refused writes
-  assign node_refused = run;
+  assign size_refused = (access_wdata[11:8] == 4'd0) | (access_wdata[11:8] > 4'd8) | (access_wdata[15:12] == 4'd0) | (access_wdata[15:12] > 4'd8);
+  assign node_refused = run | size_refused;
   assign length_refused = access_wdata[15:0] < 16'd8;
   assign count_refused = (access_wdata[6:0] == 7'd0) | (access_wdata[6:0] > 7'd64);
 
@@ -90,19 +96,26 @@ module core_registers (
     end
   end
 
-  // status and saturating drop count
+  // status and saturating drop counts
   assign drop_sum = {1'b0, drop_count} + {15'd0, self_drops};
+  assign outside_sum = {1'b0, outside_count} + {15'd0, outside_drops};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       status <= 8'd0;
       drop_count <= 16'd0;
+      outside_count <= 16'd0;
     end else begin
       status <= {link_peer_up, link_up};
       if (drop_sum[16]) begin
         drop_count <= 16'hffff;
       end else begin
         drop_count <= drop_sum[15:0];
+      end
+      if (outside_sum[16]) begin
+        outside_count <= 16'hffff;
+      end else begin
+        outside_count <= outside_sum[15:0];
       end
     end
   end
@@ -117,6 +130,7 @@ module core_registers (
       WORD_STATUS: access_rdata = {24'd0, status};
       WORD_PHASE_NOW: access_rdata = {26'd0, phase_index};
       WORD_SELF_DROPS: access_rdata = {16'd0, drop_count};
+      WORD_OUTSIDE_DROPS: access_rdata = {16'd0, outside_count};
       default: access_rdata = 32'd0;
     endcase
   end

@@ -13,7 +13,8 @@ module steering (
   input  logic [3:0]       local_credit,
   output logic [3:0]       local_valid,
   output logic [3:0][255:0] local_flit,
-  output logic [1:0]       self_drops
+  output logic [1:0]       self_drops,
+  output logic [1:0]       outside_drops
 );
 
   logic [15:0]     x_toward;
@@ -24,7 +25,13 @@ module steering (
   logic [15:0]     y_forward;
   logic [15:0]     x_tie;
   logic [15:0]     y_tie;
+  logic [7:0]      x_within;
+  logic [7:0]      y_within;
+  logic [7:0]      x_inside;
+  logic [7:0]      y_inside;
   logic [1:0]      flit_self;
+  logic [1:0]      flit_outside;
+  logic [1:0]      flit_kept;
   logic [1:0][3:0] flit_link;
   logic [1:0]      x_positive;
   logic [1:0]      y_positive;
@@ -65,11 +72,20 @@ module steering (
     );
   end
 
+  // NODE refuses a size above 8, so a coordinate of 8 or more is always
+  // outside the torus and only the lower eight need an entry
+  for (genvar coordinate = 0; coordinate < 8; coordinate++) begin : g_inside
+    assign x_within[coordinate] = coordinate[3:0] < size_x;
+    assign y_within[coordinate] = coordinate[3:0] < size_y;
+  end
+
   always_ff @(posedge clk) begin
     x_forward <= x_toward;
     y_forward <= y_toward;
     x_tie <= x_halfway;
     y_tie <= y_halfway;
+    x_inside <= x_within;
+    y_inside <= y_within;
   end
 
   // first hop of each incoming flit
@@ -91,6 +107,8 @@ module steering (
     assign y_positive[flit] = y_forward[dest_y] | (y_tie[dest_y] & even_sum);
 
     assign flit_self[flit] = x_match & y_match;
+    assign flit_outside[flit] = dest_x[3] | dest_y[3] | ~x_inside[dest_x[2:0]] | ~y_inside[dest_y[2:0]];
+    assign flit_kept[flit] = ~flit_self[flit] & ~flit_outside[flit];
     assign flit_link[flit][0] = ~x_match & x_positive[flit];
     assign flit_link[flit][1] = ~x_match & ~x_positive[flit];
     assign flit_link[flit][2] = x_match & ~y_match & y_positive[flit];
@@ -109,8 +127,8 @@ module steering (
   // held beat
   always_comb begin
     if (beat_pop) begin
-      pending_next[0] = ~flit_self[0];
-      pending_next[1] = beat_second & ~flit_self[1];
+      pending_next[0] = flit_kept[0];
+      pending_next[1] = beat_second & flit_kept[1];
       pending_link_next = flit_link;
     end else begin
       pending_next = remaining;
@@ -126,11 +144,16 @@ module steering (
       pending_link <= '0;
       first_waiting <= 4'b0000;
       self_drops <= 2'd0;
+      outside_drops <= 2'd0;
     end else begin
       pending <= pending_next;
       pending_link <= pending_link_next;
       first_waiting <= {4{pending_next[0]}} & pending_link_next[0];
-      self_drops <= {1'b0, beat_pop & flit_self[0]} + {1'b0, beat_pop & beat_second & flit_self[1]};
+
+      // NODE may place the node itself outside the torus, and such a flit
+      // then counts as outside only
+      self_drops <= {1'b0, beat_pop & flit_self[0] & ~flit_outside[0]} + {1'b0, beat_pop & beat_second & flit_self[1] & ~flit_outside[1]};
+      outside_drops <= {1'b0, beat_pop & flit_outside[0]} + {1'b0, beat_pop & beat_second & flit_outside[1]};
     end
   end
 

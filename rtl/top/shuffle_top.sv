@@ -118,6 +118,7 @@ module shuffle_top (
   logic              beat_second;
   logic              beat_pop;
   logic [1:0]        self_drops;
+  logic [1:0]        outside_drops;
   logic [3:0]        eject_valid;
   logic [3:0][255:0] eject_flit;
   logic [3:0]        eject_credit;
@@ -135,7 +136,7 @@ module shuffle_top (
   logic              response_error;
   logic              register_valid;
   logic              register_write;
-  logic [2:0]        register_word;
+  logic [3:0]        register_word;
   logic [15:0]       register_wdata;
   logic [31:0]       register_rdata;
   logic              register_error;
@@ -227,25 +228,26 @@ module shuffle_top (
   );
 
   core_registers u_core_registers (
-    .clk          (clk),
-    .rst_n        (core_rst_n),
-    .access_valid (register_valid),
-    .access_write (register_write),
-    .access_word  (register_word),
-    .access_wdata (register_wdata),
-    .access_rdata (register_rdata),
-    .access_error (register_error),
-    .link_up      (link_up),
-    .link_peer_up (link_peer_up),
-    .phase_index  (phase_index),
-    .self_drops   (self_drops),
-    .run          (run),
-    .node_x       (node_x),
-    .node_y       (node_y),
-    .size_x       (size_x),
-    .size_y       (size_y),
-    .phase_length (phase_length),
-    .phase_count  (phase_count)
+    .clk           (clk),
+    .rst_n         (core_rst_n),
+    .access_valid  (register_valid),
+    .access_write  (register_write),
+    .access_word   (register_word),
+    .access_wdata  (register_wdata),
+    .access_rdata  (register_rdata),
+    .access_error  (register_error),
+    .link_up       (link_up),
+    .link_peer_up  (link_peer_up),
+    .phase_index   (phase_index),
+    .self_drops    (self_drops),
+    .outside_drops (outside_drops),
+    .run           (run),
+    .node_x        (node_x),
+    .node_y        (node_y),
+    .size_x        (size_x),
+    .size_y        (size_y),
+    .phase_length  (phase_length),
+    .phase_count   (phase_count)
   );
 
   cfg_master u_cfg_master (
@@ -294,21 +296,22 @@ module shuffle_top (
   );
 
   steering u_steering (
-    .clk          (clk),
-    .rst_n        (core_rst_n),
-    .scan_en      (scan_en),
-    .node_x       (node_x),
-    .node_y       (node_y),
-    .size_x       (size_x),
-    .size_y       (size_y),
-    .beat_valid   (beat_valid),
-    .beat_data    (beat_data),
-    .beat_second  (beat_second),
-    .beat_pop     (beat_pop),
-    .local_credit (local_credit),
-    .local_valid  (local_valid),
-    .local_flit   (local_flit),
-    .self_drops   (self_drops)
+    .clk           (clk),
+    .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
+    .node_x        (node_x),
+    .node_y        (node_y),
+    .size_x        (size_x),
+    .size_y        (size_y),
+    .beat_valid    (beat_valid),
+    .beat_data     (beat_data),
+    .beat_second   (beat_second),
+    .beat_pop      (beat_pop),
+    .local_credit  (local_credit),
+    .local_valid   (local_valid),
+    .local_flit    (local_flit),
+    .self_drops    (self_drops),
+    .outside_drops (outside_drops)
   );
 
   // transit between partitions
