@@ -173,13 +173,16 @@ not repeat the traffic of the RTL run of the same seed.
        from rows 0, 3 and 6 of every column of the 8 x 8 torus, so that
        every destination queue of every link is used. Each host case sends
        three flits at once, so that each queue holds more than one. The
-       testbench's own routing is compared with the table as well.
-     - R7, route errors, self drops
+       testbench's own routing is compared with the table as well. The
+       nine nodes also send host flits to all 256 coordinate pairs, so that
+       the drops outside the torus are compared with the reference model.
+     - R7, R8, route errors, self drops
    * - ``registers``
      - Reset values, ``ID``, unlisted addresses (read 0, writes ignored
        without an error), byte address bits 1:0, read-only registers,
        refused writes (``PHASE_LEN`` below 8, ``PHASE_COUNT`` outside 1 to
-       64, ``NODE`` while ``RUN`` is set), every bit of ``NODE`` and
+       64, ``NODE`` while ``RUN`` is set, ``NODE`` with a ring of 0, 9 or 15
+       nodes in either field), sizes 1 and 8 accepted, every bit of ``NODE`` and
        ``PHASE_ENTRY``, ``STATUS`` per neighbour, ``PHASE_NOW`` stepping,
        then the counters after random traffic.
      - D4 (refusal)
@@ -232,8 +235,15 @@ not repeat the traffic of the RTL run of the same seed.
        disabled) and emptied in the next phase. Then straight transit at
        full rate on every link until each has sent and received more than
        65,536 flits, at least 990 in every 1,000 cycles, so that the upper
-       halves of ``TX_FLITS`` and ``RX_FLITS`` step.
-     - D2, D3, R6
+       halves of ``TX_FLITS`` and ``RX_FLITS`` step, while 68,000 host flits
+       addressed outside the torus take ``OUTSIDE_DROPS`` to 0xFFFF. Directed
+       beats on tori of 5 x 3, 7 x 6 and 1 x 2 with one or both flits outside
+       in X, in Y or both, at the size and at 15, beside valid and
+       self-addressed flits, with both counters read exactly; 300 outside
+       flits in a row under link traffic; a destination's queue filled to
+       its capacity and refilled with an outside flit in every beat, so that
+       a dropped flit is seen to take no slot or staging credit.
+     - D2, D3, R6, R8
    * - ``phase_heads``
      - Two phases of 8 cycles on ``xp`` and ``ym``, with single flits
        arriving at every offset of the round while the queues are empty;
@@ -251,8 +261,9 @@ not repeat the traffic of the RTL run of the same seed.
    * - ``random``
      - A random node and torus (3 to 8 each way), random phase length and
        budgets, random stalls everywhere, and ``RUN`` cleared and set four
-       times in mid-traffic.
-     - R2, general
+       times in mid-traffic, with 2% of host flits addressed outside the
+       torus.
+     - R2, R8, general
 
 The cases that :doc:`models` draws from its counterexamples are covered as
 follows: a turn flit held at 1 credit and a turning flit on 1 credit by
@@ -431,8 +442,9 @@ a simulation can run.
      - ``phase_heads``: consecutive phases with one destination
    * - ``target >= position`` stuck at 0 in the steering table for
        coordinate 8 (``ring_direction``)
-     - not observable: coordinate 8 is outside every torus of up to 8 x 8
-       nodes, and a host flit addressed outside the torus has no outcome
+     - not observable: ``NODE`` accepts no ring of more than 8 nodes, so a
+       host flit with coordinate 8 lies outside the torus and is dropped
+       before the table entry is used
    * - ``load_count != 1`` stuck at 1 (``local_queue``)
      - not observable: after a queue of one flit is loaded nothing is left
        to read, and the next enqueue to it sets the read pointer before any

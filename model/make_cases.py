@@ -51,8 +51,11 @@ def route_cases():
                 for dest_x in range(16):
                     exit_link, error = model.link_route(node, ingress, dest_x, dest_y)
                     words.append(route_word(node, ingress, dest_x, dest_y, exit_link, error))
-        for dest_y in range(node.size_y):
-            for dest_x in range(node.size_x):
+        # host flits past the torus too, on the nodes that also take link flits
+        host_y = range(16) if node in ROUTE_NODES else range(node.size_y)
+        host_x = range(16) if node in ROUTE_NODES else range(node.size_x)
+        for dest_y in host_y:
+            for dest_x in host_x:
                 exit_link = model.host_route(node, dest_x, dest_y)
                 words.append(route_word(node, model.HOST, dest_x, dest_y, exit_link, False))
     return words

@@ -7,7 +7,8 @@ LINKS = ("xp", "xm", "yp", "ym")
 XP, XM, YP, YM = range(4)
 HOST = 4
 DROP = 5
-EXIT_NAMES = LINKS + ("host", "drop")
+OUTSIDE = 6
+EXIT_NAMES = LINKS + ("host", "drop", "outside")
 
 OPPOSITE = {XP: XM, XM: XP, YP: YM, YM: YP}
 DESTINATIONS = 64
@@ -47,8 +48,14 @@ def tie_even(dest_x, dest_y):
     return (dest_x + dest_y) % 2 == 0
 
 
+def inside(node, dest_x, dest_y):
+    return dest_x < node.size_x and dest_y < node.size_y
+
+
 def host_route(node, dest_x, dest_y):
-    """First hop of a host flit: a link, or DROP for the node itself."""
+    """First hop of a host flit: a link, OUTSIDE past the torus, or DROP for the node itself."""
+    if not inside(node, dest_x, dest_y):
+        return OUTSIDE
     if dest_x == node.x and dest_y == node.y:
         return DROP
     even = tie_even(dest_x, dest_y)
@@ -59,7 +66,7 @@ def host_route(node, dest_x, dest_y):
 
 def link_route(node, ingress, dest_x, dest_y):
     """Exit of a flit from a link, and whether it counts as a route error."""
-    if dest_x >= node.size_x or dest_y >= node.size_y:
+    if not inside(node, dest_x, dest_y):
         return HOST, True
     if dest_x == node.x and dest_y == node.y:
         return HOST, False
@@ -72,11 +79,6 @@ def link_route(node, ingress, dest_x, dest_y):
     if dest_x == node.x:
         return OPPOSITE[ingress], False
     return HOST, True
-
-
-def host_supported(node, dest_x, dest_y):
-    """Host flits are only defined for destinations inside the torus."""
-    return dest_x < node.size_x and dest_y < node.size_y
 
 
 def queue_index(dest_x, dest_y):
@@ -175,6 +177,7 @@ class Registers:
     phase_len: int = 64
     phase_count: int = 64
     self_drops: int = 0
+    outside_drops: int = 0
     phase_now: int = 0
     up: int = 0
     peer_up: int = 0
@@ -194,7 +197,8 @@ class Registers:
     def decode(address):
         address &= 0xFFC
         fixed = {0x000: "ID", 0x004: "CTRL", 0x008: "NODE", 0x00C: "PHASE_LEN",
-                 0x010: "PHASE_COUNT", 0x014: "STATUS", 0x018: "PHASE_NOW", 0x01C: "SELF_DROPS"}
+                 0x010: "PHASE_COUNT", 0x014: "STATUS", 0x018: "PHASE_NOW", 0x01C: "SELF_DROPS",
+                 0x020: "OUTSIDE_DROPS"}
         if address in fixed:
             return fixed[address], None
         if LINK_BASE <= address < LINK_BASE + 4 * 0x40:
@@ -224,6 +228,7 @@ class Registers:
             "STATUS": lambda: self.up | self.peer_up << 4,
             "PHASE_NOW": lambda: self.phase_now,
             "SELF_DROPS": lambda: self.self_drops,
+            "OUTSIDE_DROPS": lambda: self.outside_drops,
             "TX_FLITS": lambda: self.tx_flits[index] & 0xFFFF_FFFF,
             "RX_FLITS": lambda: self.rx_flits[index] & 0xFFFF_FFFF,
             "ROUTE_ERRORS": lambda: self.route_errors[index],
@@ -245,7 +250,9 @@ class Registers:
             self.run = data & 1
             return False
         if name == "NODE":
-            if self.run:
+            size_x = (data >> 8) & 0xF
+            size_y = (data >> 12) & 0xF
+            if self.run or not 1 <= size_x <= 8 or not 1 <= size_y <= 8:
                 return True
             self.node = data & 0xFFFF
             return False
@@ -266,6 +273,9 @@ class Registers:
 
     def count_self_drop(self):
         self.self_drops = min(self.self_drops + 1, 0xFFFF)
+
+    def count_outside_drop(self):
+        self.outside_drops = min(self.outside_drops + 1, 0xFFFF)
 
     def count_route_error(self, link):
         self.route_errors[link] = min(self.route_errors[link] + 1, 0xFFFF)
