@@ -89,23 +89,35 @@ destinations are checked once.
 
 One rule step is one ``clk`` cycle. In each cycle a host flit may arrive at
 the staging FIFO, admission may or may not take the fetched local flit (it
-stands for credits and transit traffic), and the phase may end. The state
-contains:
+stands for credits and transit traffic), the first flit of the upcoming
+destination may be prefetched, and the phase may end. The state contains:
 
-- the data and link memories, single-port and shared by enqueue and head
-  fetch, with the enqueue first,
+- the data and link memories, single-port and shared by enqueue, head fetch
+  and prefetch, with a head fetch that has room and the prefetch ahead of the
+  enqueue,
 - the pointer table, single-port, used by the write-back, the head read of the
   upcoming destination and refill writes,
 - per destination the tail and count in flops, and the free slots as a bitmap
   in flops,
-- the read pointer of the current destination, the 2-flit head register, the
-  prefetched head of the upcoming destination and the pending write-back.
+- the read pointer of the current destination, the 2-flit head register, whose
+  second entry can hold the next head instead, the fetch pointer of the
+  upcoming destination and the pending write-back.
 
 A memory read returns its word for use from the next cycle. The link word
 read with a flit addresses the next head fetch. A phase ends only after its
 write-back and its head read are done, which stands for the minimum phase
 length of 8 cycles. Longer phases are covered, because a phase may end in any
 later cycle.
+
+The model has no budget, and a free choice in every cycle stands for the
+handover of the second entry. A prefetch chosen while the current destination
+still wants a fetch takes the port, which stands for a budget covered by the
+held flits, and later fetches of the current destination use one entry. The
+run with dropped prefetches adds a second free choice, which clears the next
+head and its fetch pointer and repeats the head read from the table. It stands
+for a rewritten entry and for a stop of the run that turns the lookup to
+phase 0. That run sends 5 host flits, because with 6 it takes about 250 s,
+too close to the limit.
 
 .. list-table::
    :header-rows: 1
@@ -124,6 +136,9 @@ later cycle.
        queue
    * - head register
      - the fetched flits and the read pointer follow the current queue
+   * - next head
+     - the prefetched flit and the fetch pointer behind it follow the
+       upcoming queue
    * - conservation
      - the flits staged, queued and sent add up to the flits that arrived
    * - deadlock
@@ -154,18 +169,26 @@ Times are wall-clock times on 2 threads.
      - no error
    * - ``local_queue``
      - 3 destinations, 4 slots, 3 phases, 6 host flits
-     - 1,458,792
+     - 1,516,332
+     - 170 s
+     - no error
+   * - ``local_queue_drop``
+     - 3 destinations, 4 slots, 3 phases, 5 host flits, dropped prefetches
+     - 468,894
      - 54 s
      - no error
 
-Every check holds in the three runs, and every cover statement is reached
-(the reset covers in the reset run). Among them are a straight flit passing a
-turning flit held at 1 credit, flits held in a neighbour while it sees the
-reset node down, credits rebuilt to the full buffer after the reset, a refill
-of the current and of the upcoming destination, an enqueue behind a fetched
-tail, a phase that repeats its destination with flits queued, a phase that
-ends as its queue empties, and refills and head fetches that wait for the
-memory ports.
+Every check holds in the four runs, and every cover statement is reached
+(the reset covers in the reset run, the drop cover in the drop run). Among
+them are a straight flit passing a turning flit held at 1 credit, flits held
+in a neighbour while it sees the reset node down, credits rebuilt to the full
+buffer after the reset, a refill of the current and of the upcoming
+destination, an enqueue behind a fetched tail, a phase that repeats its
+destination with flits queued, a phase that ends as its queue empties, and
+refills, enqueues and head fetches that wait for the memory ports. The next
+head is prefetched while the current head is held, also when it is the
+upcoming tail, an enqueue lands behind a prefetched tail, a phase starts with
+its first flit held, and a held next head is dropped.
 
 The models found the following.
 
@@ -173,6 +196,13 @@ The models found the following.
   the head fetch reads the tail slot of the current destination, the link word
   it reads has not been written yet. Without the tail bypass (rule 8 below)
   the next fetch follows that word.
+- The next fetch pointer needs the same bypass (rule 14). When the prefetch
+  reads the tail of the upcoming destination, the flit enqueued behind it
+  must write the pointer.
+- A refill of the upcoming destination after its head read must write the
+  pointer table as well as the next fetch pointer. Without the table write the
+  model passes as long as no prefetch is dropped, and a drop then loses the
+  queue head.
 - The credit loop is correct after a reset only if the PCS carries a rise of
   ``link_L_up`` no later than the credits that follow it. Otherwise the first
   returned credit reaches an egress that still holds its count at 0, and the
@@ -187,7 +217,7 @@ The models found the following.
 Broken variants
 ---------------
 
-Each run below changes one or two constants of a model and must find its
+Each run below changes a few constants of a model and must find its
 counterexample. ``make model`` checks that it does. The steps are rule
 firings (cycles in the local queue model) from reset to the error. They can
 differ from run to run, because the two threads search in a different order.
@@ -227,6 +257,16 @@ differ from run to run, because the two threads search in a different order.
      - the fetch follows the link word of the tail slot
      - read of an unwritten link word
      - 3
+   * - ``local_queue_no_next_refill_write``
+     - a refill of the upcoming destination after its head read writes only
+       the next fetch pointer (drop run)
+     - queue head lost
+     - 2
+   * - ``local_queue_no_next_tail_bypass``
+     - an enqueue behind a prefetched tail leaves the next fetch pointer
+       invalid
+     - next fetch pointer lost
+     - 4
 
 Testbench cases
 ---------------
@@ -294,11 +334,29 @@ enqueue has written. The case holds the egress at 1 credit during A's phase,
 so that a single queued flit of A is fetched but not sent, sends more flits
 for A, then returns credits. Every flit of A must leave once and in order.
 
+Refill of the upcoming destination, then a drop
+(``local_queue_no_next_refill_write``). With the phase table A, B, A, the
+head read for B finds B empty, and a host flit for B is enqueued in the next
+cycle. It writes only the next fetch pointer, and a rewrite of B's entry in
+the same cycle drops that pointer. The repeated head read then finds no head
+for B in the table. The case empties B, lets the head read for B's phase
+pass, sends one flit for B and then rewrites B's entry with its own value
+before B's phase starts. The flit must leave in B's phase.
+
+Enqueue behind a prefetched tail (``local_queue_no_next_tail_bypass``). With
+the phase table A, B, A and B empty at its head read, a single flit for B is
+enqueued and prefetched into the second entry while A's phase runs, and a
+second flit for B is enqueued behind it. Without the bypass the next fetch
+pointer stays invalid, and after the change B's second flit is never
+fetched. The case queues one flit for B after B's head read, lets the
+prefetch take it, sends a second flit for B before B's phase starts, and
+checks that both leave in B's phase in order.
+
 Rules for the specification
 ---------------------------
 
 The models rest on the following rules. Rules 1 to 4 belong to the link
-protocol and rules 5 to 12 to the local queue.
+protocol and rules 5 to 14 to the local queue.
 
 1. The PCS carries a rise of ``link_L_up`` to the neighbour no later than any
    credit pulse sent after it. The egress counts a credit pulse that arrives
@@ -314,27 +372,41 @@ protocol and rules 5 to 12 to the local queue.
 5. The pointer table serves, in order of priority, the write-back of the
    phase that ended, the head read for the upcoming phase and refill writes. A
    refill that finds the table busy stalls its enqueue for that cycle, and the
-   staging FIFO keeps the flit.
+   staging FIFO keeps the flit. The data and link port serves a head fetch
+   that has room and the prefetch of the next head ahead of an enqueue.
 6. A destination's count includes its flits in the head register. A slot is
    freed when its flit is sent, not when it is fetched.
 7. The head register holds copies of the first flits of the current
-   destination. It is cleared when the phase's destination changes, and the
-   head written back is the slot of the first flit not yet sent.
+   destination, and its second entry can hold the first flit of the upcoming
+   destination instead. When the phase's destination changes, that flit
+   becomes the first entry and the rest of the register is cleared. The head
+   written back is the slot of the current destination's first flit not yet
+   sent.
 8. When the head fetch reads the slot that equals the current destination's
    tail, the read pointer becomes invalid. The next enqueue to the current
    destination writes the read pointer.
-9. An enqueue to an empty current destination writes the read pointer, and an
-   enqueue to an empty upcoming destination after its head read writes the
-   prefetched head. Neither writes the pointer table. Every other refill
+9. An enqueue to an empty current destination writes the read pointer and not
+   the pointer table. An enqueue to an empty upcoming destination after its
+   head read writes the next fetch pointer and the table. Every other refill
    writes the table. A refill that coincides with the return of the head read
    wins over the returned value.
 10. The write-back is made in the first cycle of the next phase, with the head
     after the last cycle's enqueue and dequeue, and only if the queue then
     holds a flit.
 11. When the upcoming phase has the current destination, the head read is
-    skipped, and the read pointer and the head register carry over.
+    skipped, no next head is prefetched, and the read pointer and the head
+    register carry over.
 12. Free slots are kept as a bitmap in flops, so that an enqueue and a head
     fetch each take exactly one access of the data and link port.
+13. The second entry passes to the upcoming destination only while it is
+    empty, the current destination wants no further fetch and the upcoming
+    queue holds a flit. Fetches of the current destination then use the first
+    entry alone. A dropped prefetch clears the next head and its fetch
+    pointer, and the head read is repeated from the table.
+14. The prefetch reads the head slot of the upcoming destination, keeps the
+    flit in the second entry and makes its link word the next fetch pointer.
+    When it reads the upcoming tail, the next fetch pointer becomes invalid,
+    and the next enqueue to that destination writes it.
 
 Not modelled
 ------------
@@ -351,8 +423,11 @@ run covers only 2 flits per source.
 
 The local queue model leaves out the sizes of the design (64 destinations,
 256 slots, 64 phases, a staging FIFO of 4), the phase budget and enable bit,
-writes to the phase table while running, the spine's credit loop into the
-staging FIFO, resets and the flit payload. Admission's choice between local
+writes to the phase table while running other than as a dropped prefetch, the
+spine's credit loop into the staging FIFO, resets and the flit payload. A
+prefetch completes within its cycle, so a next head that is still returning at
+the change of destination is not modelled. Admission's choice between local
 and transit flits is free in every cycle, so credit counts and transit traffic
-are not modelled. Every run is bounded at 6 host flits, so the liveness check
-shows that the queues can drain, not that they keep up with a host stream.
+are not modelled. Every run is bounded at 6 host flits (5 in the drop run),
+so the liveness check shows that the queues can drain, not that they keep up
+with a host stream.

@@ -125,8 +125,9 @@ A core reset is also a link reset, because flits and credits in flight are lost
 with it. ``CTRL.RUN`` resets to 0. Until it is set, no credit is returned and
 ``link_L_rx_ready``, ``host_in_tready`` and ``link_L_up`` stay low, so a link
 can come up only after software has written ``NODE``. Clearing ``RUN`` stops
-the phase sequencer, and the phase in progress ends as at any phase end, so the
-held head pointer is written back under the rule in `Local queue`_.
+the phase sequencer and keeps the current destination loaded, and its held head
+is written back at the first phase start after ``RUN`` is set again, under the
+rule in `Local queue`_.
 
 Flits and routing
 -----------------
@@ -208,46 +209,171 @@ macro, and the per-destination counters and flags grow with it.
 Local queue
 ~~~~~~~~~~~
 
-An enqueue has priority at the port of the data pair and the link table, and a
-read for the head uses only a cycle with no enqueue. The tail and count of each
-destination are held in flops, so an enqueue does not read the pointer table and
-admission sees the count in the same cycle. The head of the current phase's
-queue is fetched ahead into a two-flit register. A local flit that has not
-been fetched when its slot comes simply lets transit take the slot.
+The tail and count of each destination are held in flops, so an enqueue does
+not read the pointer table and admission sees the count in the same cycle. The
+head of each destination is kept in the pointer table. The data pair and the
+link table give one access per cycle, to an enqueue, to a read for the current
+phase's head register or to a read of the next phase's first flit.
 
-The held and fetched heads must stay coherent with enqueues. The queue keeps,
-for the destination being fetched, the number of flits not yet read from
-memory. An enqueue to the current or the next phase's destination while that
-number is 0 loads the new slot into the fetch pointer, because the link word of
-the old tail has already been read and will not be read again. When
-consecutive phases map to the same destination the live head carries over, and
-the registered local-available flag is gated by a head-valid bit.
+The head of the current queue is fetched ahead into a two-flit head register.
+Its first flit is admission's local head register. Its second flit register
+also serves as the next head register. Once the current phase needs no flit
+beyond its head, the first flit of the next destination is read into it. At
+the change of destination that flit moves into the local head register, and
+the first local flit of a phase is offered in the first admission cycle of the
+phase. The local-available flag is registered, so admission sees a phase from
+the cycle after ``phase_start``. The flag registered in the ``phase_start``
+cycle is the first of the new phase, and the flag of the old phase still
+applies in the ``phase_start`` cycle itself.
+
+Accesses to the data pair and the link table are granted in the order below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Order
+     - Access
+     - Condition
+   * - 1
+     - read of the new destination's next flit
+     - the destination changes in this cycle and its queue holds a flit not
+       yet read, unless a next head is held and the new budget is 1
+   * - 2
+     - read for the current head register
+     - the register has room without this cycle's take
+   * - 3
+     - read of the next head
+     - the second flit register has passed to the next destination
+   * - 4
+     - enqueue
+     - a flit is staged and a free slot is ready
+   * - 5
+     - read for the current head register
+     - the register has room only if this cycle's take leaves it
+
+Every condition but the last is formed from registered state, and the enqueue
+decision does not wait for admission's take. Nor does it wait for the compare
+of the phase index that decides a change. The enqueue therefore yields to the
+read at a change in a ``phase_start`` cycle, and in any cycle in which no
+queue is loaded, whenever the lookup of the next phase is complete, even if
+the index then differs and no change is made. Note that while enqueues wait,
+flits of one destination that leave back to back are read in two cycles of
+every three, and transit takes the third slot. The staging buffer holds the
+host flits meanwhile.
+
+The current head is read only while the remaining budget of the phase exceeds
+the flits held and in flight, or while the next phase is known to carry the
+destination over with its entry enabled. A disabled phase reads only in that
+second case. Apart from a carry-over, the head register therefore never holds
+a flit that its phase may not send. The comparison uses a fetch budget
+register with a registered zero flag. At a change of destination or a
+carry-over the register is loaded with the new budget less the flits that the
+phase starts with, and each later read counts it down to 0.
+
+The second flit register passes to the next destination when all of the
+following hold:
+
+- the pointer read of the next phase is complete, its entry is enabled and
+  names another destination, and its queue holds a flit,
+- the second flit register is empty and no read for the current head is in
+  flight,
+- the current phase will read no more, because its budget is covered by the
+  head flit, its queue has no unread flit or its entry is disabled.
+
+The register then belongs to the next destination until the change of
+destination or until the prefetch is dropped. A flit that reaches the current
+destination after the handover is read into the head flit alone, with at most
+one read in flight. The read of the next head addresses the head slot of the
+next destination. The flit goes to the second flit register, and the link word
+becomes the fetch pointer of the next destination. The pointer table is not
+written.
+
+At a change to another destination, the next head becomes the local head, the
+next fetch pointer becomes the read pointer, and the flit behind the head is
+read in the same cycle, first at the port. The flag is set from the next head,
+the entry's enable and the new budget. A next head read that is still
+returning in the ``phase_start`` cycle is taken the same way. The returning
+flit is written to the local head register, and its link word addresses the
+read behind it. One flit of next head is enough, because the flit behind it is
+read in the ``phase_start`` cycle, returns in the first admission cycle and is
+offered in the second, and each later flit follows one read a cycle. A new
+budget of 1 is met by the next head alone, and no flit is read behind it.
+Without a next head, the head is read in the ``phase_start`` cycle and the
+first local flit is offered in the second admission cycle, which loses one
+local slot.
+
+The held and fetched heads must stay coherent with enqueues. For the current
+destination and for the next one, the queue keeps the number of flits not yet
+read from memory. For the next destination this is its count less the flit in
+the next head register. An enqueue to either destination while its number is
+0 loads the new slot into that destination's fetch pointer, because the link
+word of the old tail has already been read and will not be read again. When a
+read takes the slot that is its destination's tail, the fetch pointer becomes
+invalid, and the next enqueue to that destination writes it. A destination's
+count includes its flits in the head register and in the next head register,
+and a slot is freed when its flit is sent, not when it is fetched.
+
+When consecutive phases map to the same destination, no next head is read.
+The live head and read pointer carry over, the new entry's budget is loaded,
+and the flag at the change is gated by the head-valid bit. Reads continue past
+the old budget once the carry-over is known, and both flits are held at the
+change. They count against the new budget, which they can exceed.
 
 The pointer table sees one write when an empty queue is refilled, one read when
-the next phase's head is fetched, and one write of the held head at a phase
-end. Its port serves, in order of priority, the write-back of the phase that
-ended, the head read for the upcoming phase and refill writes. A refill that
-finds the port busy stalls its enqueue for that cycle, and the staging buffer
-keeps the flit. The write-back is made in the first cycle of the next phase,
-with the head after the last cycle's enqueue and dequeue, and only if the queue
-then holds a flit, so a refill write and a write-back for one destination cannot
-overlap. The phase table entry is read in the phase before its own, and the
-pointer read completes 6 cycles after the phase start, within the minimum phase
-length of 8 cycles. The first data read for a new destination is made in the
-cycle in which its phase starts, so one local slot is lost at each change of
-destination.
+the head of the next phase is looked up, and one write of the held head at a
+phase end. Its port serves, in order of priority, the write-back of the phase
+that ended, the head read for the upcoming phase and refill writes. A refill
+that finds the port busy stalls its enqueue for that cycle, and the staging
+buffer keeps the flit. The write-back is made in the first cycle of the next
+phase, with the first unsent flit of the current destination after the last
+cycle's enqueue and dequeue, and only if the queue then holds a flit. A refill
+write and a write-back for one destination therefore cannot overlap. The next
+head register never holds a flit of the current destination and plays no part
+in the write-back. The phase table entry is read in the phase before its own,
+and the pointer read completes 6 cycles after the phase start. With the
+minimum phase length of 8 cycles the next head is read in cycle 6 or 7 and is
+held or returning at the change.
 
-A destination's count includes its flits in the head register, and a slot is
-freed when its flit is sent, not when it is fetched. When a fetch reads the
-slot that is the current destination's tail, the fetch pointer becomes invalid,
-and the next enqueue to that destination writes it. An enqueue to an empty
-current destination writes the fetch pointer, and an enqueue to an empty
-upcoming destination after its head read writes the prefetched head; neither
-writes the pointer table, and every other refill does. Free slots are kept as a
-bitmap in flops, so that an enqueue and a fetch each take exactly one access of
-the data and link port. Three slots are held ready for enqueues by the free-slot
-finder, so the store holds at most 253 flits besides the 4 in staging. These
-rules were checked by the local queue model (:doc:`models`).
+An enqueue to an empty current destination writes the fetch pointer and not
+the pointer table. Every other refill writes the table. A refill of the next
+destination after its pointer read also writes the next fetch pointer, and
+the table write keeps the table right for a prefetch that is dropped.
+
+The following cases differ from normal operation.
+
+- Next queue empty at the pointer read. The next head register stays empty and
+  the second flit register stays with the current phase. A later refill writes
+  the next fetch pointer and the table, and the next head is read once the
+  handover conditions hold. With the register handed over, a flit enqueued
+  two or more cycles before ``phase_start`` is offered in the first admission
+  cycle. One enqueued later is read as the current head in the
+  ``phase_start`` cycle and offered in the second admission cycle.
+- Entry rewritten. A configuration write to the entry of the next phase
+  restarts its lookup. The next head and next fetch pointer are dropped, and a
+  read still returning is discarded. The flit stays in its queue, whose head
+  the table still holds. If the repeated lookup is not complete at
+  ``phase_start``, the phase starts with no queue loaded and loads its queue
+  when the lookup completes.
+- Run stopped. No flag is set while ``CTRL.RUN`` is clear. The current
+  destination stays loaded and is written back at the first phase start after
+  ``RUN`` is set again. The lookup turns to phase 0. A next head fetched for
+  another phase is dropped as for a rewritten entry, and one fetched for phase
+  0 is kept.
+- Budget. The next head counts against the budget of the new phase, which is
+  loaded at the change. A budget of 0 sets no limit, and such a phase keeps
+  its second flit register while its queue has unread flits. A phase that
+  still needs its second flit at its end, because it has flits and budget
+  left, hands nothing over, and the next phase starts without a next head.
+- Next phase disabled. No next head is read, because the phase sends no local
+  flit. Its pointer read still loads its destination for the coherence rules.
+  The phase after it is prefetched during the disabled phase, whose own
+  destination reads nothing, and the handover follows its pointer read.
+
+Free slots are kept as a bitmap in flops, so that an enqueue and a fetch each
+take exactly one access of the data and link port. Three slots are held ready
+for enqueues by the free-slot finder, so the store holds at most 253 flits
+besides the 4 in staging. These rules were checked by the local queue model
+(:doc:`models`).
 
 Admission and egress
 ~~~~~~~~~~~~~~~~~~~~

@@ -21,6 +21,21 @@ const
   -- 1 gives a refill write the pointer table ahead of the write-back and head read
   REFILL_FIRST: 0;
 
+  -- 1 fetches the upcoming destination's first flit into the shared second entry
+  PREFETCH: 1;
+
+  -- 1 lets a head fetch with room go ahead of an enqueue
+  READ_FIRST: 1;
+
+  -- 0 leaves a refill of the upcoming destination after its head read out of the table
+  REFILL_NEXT_TABLE: 1;
+
+  -- 1 lets the prefetch be dropped and the head read redone (entry rewritten, run stopped)
+  DROP: 0;
+
+  -- 0 leaves the next fetch pointer invalid after a prefetched tail
+  NEXT_TAIL_BYPASS: 1;
+
 type
   dest_t: scalarset(DESTS);
   slot_t: 0 .. SLOTS - 1;
@@ -62,6 +77,8 @@ var
   head_read_done: boolean;
   prefetched_head: slot_t;
   prefetched_valid: boolean;
+  next_held: boolean;
+  next_entry: entry_t;
   read_pointer: slot_t;
   read_valid: boolean;
   buffer: array [0 .. BUFFER - 1] of entry_t;
@@ -147,7 +164,7 @@ begin
 end;
 
 -- one clk cycle
-procedure clock(take: boolean; phase_end: boolean);
+procedure clock(take: boolean; phase_end: boolean; prefetch: boolean; drop: boolean);
 var read_done_before: boolean;
     can_enqueue: boolean;
     refill_table: boolean;
@@ -158,7 +175,14 @@ var read_done_before: boolean;
     before: queue_count_t;
     e: entry_t;
     f: flit_t;
+    held_next: 0 .. 1;
+    fetch_wanted: boolean;
+    prefetch_wanted: boolean;
+    port_taken: boolean;
 begin
+  -- the drop cover holds trivially in a run without drops
+  cover "prefetch dropped" DROP = 0 | (drop & next_held);
+
   -- what the staging head needs
   read_done_before := head_read_done;
   can_enqueue := staging_count > 0 & free_slots() > 0;
@@ -168,7 +192,7 @@ begin
     before := count[d];
     refill_table := before = 0
       & (REFILL_BYPASS = 0
-         | (d != current() & !(d = upcoming() & read_done_before)));
+         | (d != current() & (REFILL_NEXT_TABLE = 1 | !(d = upcoming() & read_done_before))));
   end;
 
   -- pointer table port: write-back first, then the upcoming head read
@@ -198,9 +222,23 @@ begin
     table_refill := true;
   end;
 
-  -- enqueue has priority at the data and link port
+  -- head fetches with room go ahead of an enqueue
+  held_next := next_held ? 1 : 0;
+  fetch_wanted := read_valid & buffer_count + held_next < BUFFER
+    & count[current()] > buffer_count;
+  prefetch_wanted := PREFETCH = 1 & prefetch & read_done_before & prefetched_valid
+    & upcoming() != current() & !next_held & buffer_count < BUFFER & count[upcoming()] > 0;
+  -- a prefetch ahead of a wanted current fetch stands for a budget covered by the held flits
+  if prefetch_wanted then
+    fetch_wanted := false;
+  end;
+  port_taken := READ_FIRST = 1 & (fetch_wanted | prefetch_wanted);
+
   enqueue := false;
-  if can_enqueue then
+  if can_enqueue & port_taken then
+    cover "enqueue waits for a head fetch" true;
+  end;
+  if can_enqueue & !port_taken then
     if refill_table & !table_refill then
       cover "refill waits for the pointer table" true;
     else
@@ -233,12 +271,18 @@ begin
         prefetched_head := s;
         prefetched_valid := true;
       end;
+      if d = upcoming() & d != current() & NEXT_TAIL_BYPASS = 1 & read_done_before
+         & before > 0 & next_held & !prefetched_valid then
+        cover "enqueue behind a prefetched tail" true;
+        prefetched_head := s;
+        prefetched_valid := true;
+      end;
       pop_staging();
     end;
   end;
 
-  -- head fetch when the port is free
-  if !enqueue & read_valid & buffer_count < BUFFER & count[current()] > buffer_count then
+  -- head fetch when the port is free, the current destination first
+  if !enqueue & fetch_wanted then
     e.slot := read_pointer;
     e.flit := data[read_pointer];
     buffer[buffer_count] := e;
@@ -248,7 +292,23 @@ begin
     else
       read_pointer := link[read_pointer];
     end;
-  elsif enqueue & read_valid & buffer_count < BUFFER then
+  elsif !enqueue & prefetch_wanted then
+    cover "first flit of the upcoming destination prefetched" true;
+    if buffer_count > 0 then
+      cover "prefetch while the current head is held" true;
+    end;
+    e.slot := prefetched_head;
+    e.flit := data[prefetched_head];
+    next_entry := e;
+    next_held := true;
+    if TAIL_BYPASS = 1 & prefetched_head = tail[upcoming()] then
+      cover "prefetch of the upcoming tail" true;
+      undefine prefetched_head;
+      prefetched_valid := false;
+    else
+      prefetched_head := link[prefetched_head];
+    end;
+  elsif enqueue & read_valid & buffer_count + held_next < BUFFER then
     cover "head fetch waits for an enqueue" true;
   end;
 
@@ -294,6 +354,11 @@ begin
       end;
     else
       flush_buffer();
+      if next_held then
+        cover "phase starts with its first flit held" true;
+        buffer[0] := next_entry;
+        buffer_count := 1;
+      end;
       if prefetched_valid then
         read_pointer := prefetched_head;
         read_valid := true;
@@ -304,6 +369,14 @@ begin
     phase := (phase + 1) % PHASES;
     undefine prefetched_head;
     prefetched_valid := false;
+    next_held := false;
+    undefine next_entry;
+    head_read_done := false;
+  elsif drop then
+    undefine prefetched_head;
+    prefetched_valid := false;
+    next_held := false;
+    undefine next_entry;
     head_read_done := false;
   end;
 end;
@@ -334,6 +407,9 @@ begin
     end;
   end;
   if d = upcoming() & head_read_done then
+    if next_held then
+      return next_entry.slot;
+    end;
     return prefetched_head;
   end;
   return head_table[d];
@@ -350,9 +426,29 @@ begin
     end;
   end;
   if d = upcoming() & head_read_done then
-    return prefetched_valid;
+    return next_held | prefetched_valid;
   end;
   return !isundefined(head_table[d]);
+end;
+
+-- the prefetched flit and the pointer after it follow the upcoming queue
+function next_consistent(): boolean;
+var s: slot_t;
+begin
+  if !next_held then
+    return true;
+  end;
+  if upcoming() = current() | !head_read_done | count[upcoming()] = 0 then
+    return false;
+  end;
+  s := next_entry.slot;
+  if next_entry.flit != data[s] then
+    return false;
+  end;
+  if count[upcoming()] = 1 then
+    return !prefetched_valid;
+  end;
+  return prefetched_valid & prefetched_head = link[s];
 end;
 
 -- walks every queue from its head and checks it against the free slots
@@ -472,6 +568,8 @@ ruleset first: dest_t; second: dest_t; third: dest_t do
     head_read_done := false;
     undefine prefetched_head;
     prefetched_valid := false;
+    next_held := false;
+    undefine next_entry;
     clear_read_pointer();
     undefine buffer;
     buffer_count := 0;
@@ -483,21 +581,23 @@ ruleset first: dest_t; second: dest_t; third: dest_t do
 end;
 
 -- a phase ends only after its write-back and head read, which its 8 cycles cover
-ruleset take: boolean; phase_end: boolean do
+ruleset take: boolean; phase_end: boolean; prefetch: boolean; drop: boolean do
   rule "clock"
     (!take | buffer_count > 0) & (!phase_end | (head_read_done & !writeback_pending))
+    & (!drop | (DROP = 1 & head_read_done & !phase_end))
   ==>
   begin
-    clock(take, phase_end);
+    clock(take, phase_end, prefetch, drop);
   end;
 
   ruleset d: dest_t do
     rule "clock with a host flit"
       (!take | buffer_count > 0) & (!phase_end | (head_read_done & !writeback_pending))
+      & (!drop | (DROP = 1 & head_read_done & !phase_end))
       & arrived < FLITS & staging_count < STAGING & in_table(d)
     ==>
     begin
-      clock(take, phase_end);
+      clock(take, phase_end, prefetch, drop);
       host_flit(d);
     end;
   end;
@@ -508,6 +608,9 @@ invariant "free slots and queues never share a slot"
 
 invariant "fetched flits follow the current queue"
   fetch_consistent();
+
+invariant "the prefetched flit follows the upcoming queue"
+  next_consistent();
 
 invariant "every host flit is staged, queued or sent once"
   staging_count + queued() + sent() = arrived;

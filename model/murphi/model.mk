@@ -7,7 +7,7 @@ MODEL_THREADS ?= 2
 MODEL_SECONDS ?= 300
 
 # runs that must pass
-MODEL_RUNS := ring_traffic ring_reset local_queue
+MODEL_RUNS := ring_traffic ring_reset local_queue local_queue_drop
 
 ring_traffic.model := ring
 ring_traffic.set := FLITS=4 RESETS=0
@@ -16,10 +16,15 @@ ring_reset.model := ring
 
 local_queue.model := local_queue
 
+# dropped prefetches take a run of their own, with one host flit less to keep it short
+local_queue_drop.model := local_queue
+local_queue_drop.set := DROP=1 FLITS=5
+
 # broken variants, each of which must show its counterexample
 MODEL_RUNS += ring_shared_queue ring_no_bubble ring_pcs_reorder
 MODEL_RUNS += local_queue_writeback_always local_queue_no_refill_bypass
 MODEL_RUNS += local_queue_no_carry_over local_queue_no_tail_bypass
+MODEL_RUNS += local_queue_no_next_refill_write local_queue_no_next_tail_bypass
 
 ring_shared_queue.model := ring
 ring_shared_queue.set := SHARED_QUEUE=1 FLITS=4 RESETS=0
@@ -48,6 +53,14 @@ local_queue_no_carry_over.expect := free slots and queues never share a slot
 local_queue_no_tail_bypass.model := local_queue
 local_queue_no_tail_bypass.set := TAIL_BYPASS=0
 local_queue_no_tail_bypass.expect := read of undefined value in link
+
+local_queue_no_next_refill_write.model := local_queue
+local_queue_no_next_refill_write.set := REFILL_NEXT_TABLE=0 DROP=1 FLITS=5
+local_queue_no_next_refill_write.expect := free slots and queues never share a slot
+
+local_queue_no_next_tail_bypass.model := local_queue
+local_queue_no_next_tail_bypass.set := NEXT_TAIL_BYPASS=0
+local_queue_no_next_tail_bypass.expect := the prefetched flit follows the upcoming queue
 
 MODEL_TARGETS := $(addprefix model-,$(MODEL_RUNS))
 

@@ -90,10 +90,17 @@ module local_path #(
   logic [8:0]              next_count_up;
   logic [8:0]              next_count_now;
   logic                    next_grew;
+  logic                    next_empty;
+  logic                    next_nonempty_now;
+  logic                    next_single_now;
   logic                    head_read;
   logic [7:0]              head_read_slot;
   logic                    written;
   logic [5:0]              written_index;
+  logic                    next_allowed;
+  logic                    carry_ahead;
+  logic                    change_possible;
+  logic                    load_possible;
 
   // phase change
   logic                    switch_normal;
@@ -180,10 +187,16 @@ module local_path #(
     .unload           (unload),
     .load_head        (next_head_slot),
     .load_count       (next_count_now),
+    .load_nonempty    (next_nonempty_now),
+    .load_single      (next_single_now),
     .load_grows       (load_grows),
     .load_refill      (refill_next),
     .load_enable      (entry[8]),
     .load_budget      (entry[20:9]),
+    .next_allowed     (next_allowed),
+    .carry_ahead      (carry_ahead),
+    .change_possible  (change_possible),
+    .load_possible    (load_possible),
     .first_untaken    (first_untaken),
     .take             (take),
     .local_valid      (local_valid),
@@ -200,6 +213,14 @@ module local_path #(
   assign unload = phase_start & !next_ready;
   assign leaving = (switch_normal & !next_follows) | unload;
 
+  // lookup results that the queue acts on before the change
+  assign next_allowed = (next_state == NEXT_DONE) & !next_follows & entry[8];
+  assign carry_ahead = (next_state == NEXT_DONE) & next_follows & entry[8];
+
+  // where a load or an unload can happen, without the index compare of next_ready
+  assign change_possible = phase_start & !next_follows;
+  assign load_possible = (next_state == NEXT_DONE) & (change_possible | (phase_seen & !current_loaded));
+
   // an enqueue to the next queue in the switch cycle counts for it, and a refill gives its head
   assign load_grows = enqueue & (enqueue_dest == entry_dest);
 
@@ -208,9 +229,11 @@ module local_path #(
     if (!rst_n) begin
       next_count <= '0;
       next_grew <= 1'b0;
+      next_empty <= 1'b1;
     end else begin
       next_count <= probe_count;
       next_grew <= load_grows;
+      next_empty <= !probe_nonempty;
     end
   end
 
@@ -221,6 +244,10 @@ module local_path #(
   end
 
   assign next_count_now = next_grew ? next_count_up : next_count;
+
+  // the queue's port order cannot wait for these to be decoded from the sum
+  assign next_nonempty_now = next_grew | !next_empty;
+  assign next_single_now = next_grew ? next_empty : (next_count == 9'd1);
 
   // no local flit is offered before the first phase after a stop
   assign running = run & (phase_start | phase_seen);
