@@ -20,7 +20,7 @@ BENCH_SEEDS = $(PYTHON) scripts/bench_seeds.py --simulator "$(SIMULATE_SINGLE)"
 BENCH_SEED_COUNT ?= 20
 BENCH_JOBS ?= 12
 
-PROJECT_CHECKS = check-scan check-reset check-utilization check-vt bench-seeds
+PROJECT_CHECKS = check-scan check-reset check-utilization check-vt bench-seeds bench-local-path
 PROJECT_CATCHES = $(addsuffix -catches,$(PROJECT_CHECKS))
 .PHONY: $(PROJECT_CHECKS) $(PROJECT_CATCHES) check-scan-link_partition check-scan-shuffle_top
 
@@ -92,3 +92,23 @@ bench-seeds-catches:
 	$(BENCH_SEEDS) --sources tests/cases/bad_bench_tb.sv --top bad_bench_tb --runs tests/cases/bad_bench_runs.txt \
 	    --first-seed 1 --seeds 4 --jobs 4 --out $(CHECKS_OUT)/bad_bench_seeds \
 	    --expect-failures tests/cases/bad_bench.expected
+
+# the local path alone, cycle-exact around the change of destination, with its own reference
+LOCAL_PATH_BENCH = $(sort $(wildcard sim/macros/*.sv sim/cells/*.sv)) tb/local_path/local_path_tb_pkg.sv \
+	tb/local_path/tb_local_path.sv
+LOCAL_PATH_SEED_COUNT ?= 8
+
+bench-local-path:
+	$(BENCH_SEEDS) --sources $(link_partition_RTL) $(LOCAL_PATH_BENCH) --top tb_local_path \
+	    --runs tb/local_path/runs.txt --first-seed 1 --seeds $(LOCAL_PATH_SEED_COUNT) --jobs $(BENCH_JOBS) \
+	    --out $(CHECKS_OUT)/local_path
+
+# the same bench on a local queue whose enqueue to an empty current queue no longer sets the read pointer
+bench-local-path-catches:
+	rm -rf $(CHECKS_OUT)/bad_local_queue
+	mkdir -p $(CHECKS_OUT)/bad_local_queue
+	patch -s -o $(CHECKS_OUT)/bad_local_queue/local_queue.sv rtl/partition/local_queue.sv tests/cases/bad_local_queue.patch
+	$(BENCH_SEEDS) --sources $(filter-out rtl/partition/local_queue.sv,$(link_partition_RTL)) \
+	    $(CHECKS_OUT)/bad_local_queue/local_queue.sv $(LOCAL_PATH_BENCH) --top tb_local_path \
+	    --runs tb/local_path/runs.txt --first-seed 1 --seeds 2 --jobs 4 --out $(CHECKS_OUT)/bad_local_path \
+	    --expect-failures tests/cases/bad_local_queue.expected
