@@ -34,7 +34,7 @@ EQUIV_INPUTS = $($*_RTL) flow/lib/kit.tcl $(wildcard tools/equiv/*) $(SETTINGS)
 all: ci-flow
 
 # the landing checks; each step runs even when an earlier one fails
-CI_STEPS = ci-flow signoff-function-link_partition signoff-function-shuffle_top \
+CI_STEPS = ci-flow bench-local-path bench-local-path-catches signoff-function-link_partition signoff-function-shuffle_top \
 	early-link_partition early-shuffle_top
 
 ci:
@@ -250,12 +250,18 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_CORES_link_partition ?= 8
 SIGNOFF_CORES_shuffle_top ?= 4
 
+# every step runs even when an earlier one fails, and the target fails at the end
 signoff: finish-link_partition views-link_partition finish-shuffle_top
+	@failed=""; \
 	signoff run signoff/link_partition.toml -j $(SIGNOFF_CORES_link_partition) $(SIGNOFF_FLAGS) \
-	    --out $(BUILD)/signoff/link_partition
+	    --out $(BUILD)/signoff/link_partition || failed="$$failed link_partition"; \
 	signoff run signoff/shuffle_top.toml -j $(SIGNOFF_CORES_shuffle_top) $(SIGNOFF_FLAGS) \
-	    --out $(BUILD)/signoff/shuffle_top
-	$(MAKE) --no-print-directory check-floorplan check-floorplan-top flat-timing-shuffle_top $(PROJECT_CHECKS)
+	    --out $(BUILD)/signoff/shuffle_top || failed="$$failed shuffle_top"; \
+	for check in check-floorplan check-floorplan-top flat-timing-shuffle_top $(PROJECT_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every level and check passed"
 
 .PHONY: signoff
 
