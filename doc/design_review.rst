@@ -314,6 +314,83 @@ are proposed and are not yet in the plan or the contract.
        no other transit source.
      - bench run workload (``flits_per_cycle``)
 
+Local path change
+~~~~~~~~~~~~~~~~~
+
+The change of the local path for the workload goal (the next destination's
+first flit fetched during the phase, head reads ahead of enqueues) was reviewed
+against the requirements, the specification and the change alone. The cases
+below were found in the text of the change. Each was then run on the RTL by
+the local path unit bench (``tb/local_path``), cycle-exact at the cycle that
+the case names.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - L1
+     - The next head is held, and a read for the current destination, granted
+       in the cycle before ``phase_start`` or in it, returns after the next
+       head has become the local head. The text sent it into the head flit,
+       over the next head.
+     - high
+     - The RTL discards such a read, and the flit stays first unsent for the
+       write-back. The specification now says so.
+     - unit bench ``return_read`` (enqueues from P-4 to P+2, phases of 8
+       and 10 cycles)
+   * - L2
+     - The next head is the tail of its queue when it is read, and a flit is
+       enqueued to that destination while the read returns. The text counted
+       the next head as read only once it landed, so the stale link word
+       would become the fetch pointer and a flit would be skipped.
+     - high
+     - The RTL counts the next head as read from its grant and takes the
+       enqueue's slot. The specification now says so.
+     - unit bench ``next_enqueue``
+   * - L3
+     - A flit is enqueued to the new destination in the ``phase_start``
+       cycle, with no flit behind the next head. The text gave no order
+       between the enqueue's pointer and the copied next fetch pointer.
+     - medium
+     - The enqueue loads the read pointer and the flit is read in the next
+       cycle (offered in the third admission cycle). The specification now
+       says so.
+     - unit bench ``next_enqueue``, ``carry_enqueue``
+   * - L4
+     - A new budget of 1 with a next head held, a disabled next phase, and a
+       carry-over from a budget of 4 to 1: the text let the head register
+       hold flits that the phase may not send.
+     - medium
+     - No read behind a next head when the new budget is 1, no read at the
+       change into a disabled phase; a carry-over may hold two flits that
+       count against the new budget, as the specification states.
+     - unit bench ``budget_next``, ``disabled_next``, ``carry_budget``
+   * - L5
+     - While a phase drains under enqueue pressure the port serves one
+       enqueue in three cycles, so the host stream into that partition slows.
+     - low
+     - Measured: host flits per cycle in the workload fell from 0.939 to
+       0.903 (seed 1), and the workload figure rose (run record 11).
+     - bench run workload (``host_flits_per_cycle``)
+   * - L6
+     - Clearing ``RUN`` had two rules, a write-back at once in the reset
+       section and at the next phase start in the change.
+     - low
+     - The second is what the RTL does, and the reset section now says so.
+     - bench runs random and phase_heads, unit bench ``run_toggle``
+   * - L7
+     - Points the text left open: entry writes near ``phase_start``, a
+       ``PHASE_COUNT`` change while running, a carry-over into a disabled
+       phase, the timing of a late enqueue.
+     - low
+     - Each is stated in the specification's list of special cases.
+     - unit bench ``rewrite``, ``phase_count``, ``carry_budget``, random run
+
 Recomputed budgets
 ~~~~~~~~~~~~~~~~~~
 

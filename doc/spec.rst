@@ -283,7 +283,9 @@ following hold:
 The register then belongs to the next destination until the change of
 destination or until the prefetch is dropped. A flit that reaches the current
 destination after the handover is read into the head flit alone, with at most
-one read in flight. The read of the next head addresses the head slot of the
+one read in flight. Such a read that returns in the ``phase_start`` cycle or
+later is discarded, and its flit stays in the queue as the first unsent flit
+of the write-back, so it is sent in its destination's next phase. The read of the next head addresses the head slot of the
 next destination. The flit goes to the second flit register, and the link word
 becomes the fetch pointer of the next destination. The pointer table is not
 written.
@@ -300,12 +302,15 @@ offered in the second, and each later flit follows one read a cycle. A new
 budget of 1 is met by the next head alone, and no flit is read behind it.
 Without a next head, the head is read in the ``phase_start`` cycle and the
 first local flit is offered in the second admission cycle, which loses one
-local slot.
+local slot. An enqueue to the new destination in the ``phase_start`` cycle
+loads the read pointer ahead of the copied next fetch pointer, and its flit is
+read in the next cycle.
 
 The held and fetched heads must stay coherent with enqueues. For the current
 destination and for the next one, the queue keeps the number of flits not yet
-read from memory. For the next destination this is its count less the flit in
-the next head register. An enqueue to either destination while its number is
+read from memory. For the next destination this is its count less the flit
+held in or returning to the next head register, so the next head counts as
+read from the cycle in which its read is granted. An enqueue to either destination while its number is
 0 loads the new slot into that destination's fetch pointer, because the link
 word of the old tail has already been read and will not be read again. When a
 read takes the slot that is its destination's tail, the fetch pointer becomes

@@ -271,7 +271,29 @@ follows: a turn flit held at 1 credit and a turning flit on 1 credit by
 the PCS model's first credit in every run and by ``neighbour``; the refill
 after a write-back and the refills of the current or upcoming destination by
 ``phase_heads``; the repeated destination by ``phase_heads`` and ``host``;
-the enqueue behind a fetched tail by ``bubble``.
+the enqueue behind a fetched tail by ``bubble``; the refill of the next
+destination whose prefetch is then dropped, and the enqueue behind a fetched
+next head that was its queue's tail, by the local path unit bench
+(``rewrite``, ``next_enqueue``).
+
+Local path unit bench
+---------------------
+
+``tb/local_path`` drives ``local_path`` alone at its ports (staging input,
+phase index and start, configuration bus, ``run``, ``local_take`` and reset)
+and checks it against a reference of per-destination queues. Flits of one
+destination leave in enqueue order, none is lost or sent twice, a local flit
+is offered only in an enabled phase of its destination and within its budget,
+and with ``+slots`` the first flit of a phase is offered in the phase's first
+admission cycle whenever it was queued in time. The directed run places each
+case of :doc:`design_review` L1 to L7 at every offset from 4 cycles before
+the phase start to 2 after it, with budgets 0, 1, 2, 4 and 16 and phases of
+8 to 12 cycles. The random run uses three destinations, phases of 8 to 12
+cycles, random budgets, enables, entry writes, ``RUN`` toggles, phase count
+changes and resets. ``make bench-local-path`` runs both over seeds 1 to 8, in
+CI and in ``make signoff``, and its catch case runs them on a local queue that
+no longer loads the read pointer on an enqueue to an empty queue
+(``tests/cases/bad_local_queue.patch``).
 
 Figures
 -------
