@@ -245,7 +245,7 @@ class Netlist:
             master = self.master(inst)
             if pin == "SI" and master.startswith("SDF"):
                 targets.append((inst, pin))
-            elif pin == "A" and master.startswith(PASS_THROUGH) and depth < 8:
+            elif pin == "A" and master.startswith(PASS_THROUGH) and depth < 64:
                 out = self.layout.net_of.get((inst, "Y"))
                 if out:
                     targets.extend(self.chain_targets(out, depth + 1))
