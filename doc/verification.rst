@@ -432,10 +432,13 @@ Not checked
 Mutants
 -------
 
-Sign-off draws mutants of the RTL and runs every test against them. The
-mutants that survived an earlier version of the testbench are caught as
-follows, change nothing that the interface defines, or need more traffic than
-a simulation can run.
+Sign-off draws mutants of the RTL and runs every test of the top-level bench
+against them. The mutants that survived an earlier version of the testbench
+are caught as follows, change nothing that the interface defines, or need more
+traffic than a simulation can run. Four survivors of the local path change
+alter only when a flit is offered, which the top-level bench does not time;
+the local path unit bench catches them, and its runs are outside the sign-off's
+mutant check.
 
 .. list-table::
    :header-rows: 1
@@ -467,6 +470,23 @@ a simulation can run.
      - not observable: ``NODE`` accepts no ring of more than 8 nodes, so a
        host flit with coordinate 8 lies outside the torus and is dropped
        before the table entry is used
+   * - ``!next_allowed`` inverted in the next head's arrival
+       (``local_queue``)
+     - local path unit bench, directed run with ``+slots``: no next head is
+       ever held, and the first flit of a phase is offered a cycle late
+   * - ``fetch_budget == 1`` stuck at 0 in the fetch budget's zero flag
+       (``local_queue``)
+     - local path unit bench, directed run with ``+slots``: a phase reads past
+       its budget into a carry-over to a disabled phase, and the phase after
+       gets no next head
+   * - ``entry_budget_one`` stuck at 1 behind a held next head
+       (``local_queue``)
+     - local path unit bench, ``second_offer``: the flit behind the next head
+       is not read in the ``phase_start`` cycle and is offered a cycle late
+   * - ``next_fetched`` stuck at 0 (``local_queue``)
+     - local path unit bench, ``second_offer``: the next head is read again in
+       every cycle, enqueues stall, and a flit staged two cycles before the
+       change is offered a cycle late
    * - ``load_count != 1`` stuck at 1 (``local_queue``)
      - not observable: after a queue of one flit is loaded nothing is left
        to read, and the next enqueue to it sets the read pointer before any
@@ -490,7 +510,10 @@ a simulation can run.
      - not observable: the read data register is loaded in the first cycle
        after a reset, with 0 unless the addressed entry is marked written. A
        reset lasts at least two cycles at the partition and clears every mark
-       in the first, so the register keeps its reset value of 0.
+       in the first, so the register keeps its reset value of 0. In a
+       four-state run the register can go unknown until the first access
+       after power-on, which reaches ``apb_prdata`` only in write responses,
+       whose data the interface does not define.
    * - bit 26 of ``RX_FLITS`` stuck at 0 (``link_counters``)
      - not reached in simulation: the bit first sets after 2\ :sup:`26`
        (67,108,864) flits received on one link, which take at least as many

@@ -35,6 +35,7 @@ module tb_local_path;
     longint at;
     logic [7:0] dest;
     string label;
+    string admission_cycle;
   } expect_t;
 
   // plusargs
@@ -232,11 +233,12 @@ module tb_local_path;
     return plan.serial;
   endfunction
 
-  function automatic void expect_offer(longint at, logic [7:0] dest, string label);
+  function automatic void expect_offer(longint at, logic [7:0] dest, string label, string admission_cycle = "first");
     expect_t item;
     item.at = at;
     item.dest = dest;
     item.label = label;
+    item.admission_cycle = admission_cycle;
     expectations.push_back(item);
   endfunction
 
@@ -443,11 +445,12 @@ module tb_local_path;
       seen = local_valid && local_flit[7:0] == expectations[i].dest;
       delay = int'(cycle - expectations[i].at);
       if (seen || delay >= 6) begin
-        offer_delay[(delay > 3) ? 3 : delay]++;
+        if (expectations[i].admission_cycle == "first") offer_delay[(delay > 3) ? 3 : delay]++;
         if (verbose) $display("offer of %s at %s", expectations[i].label, relative(cycle, expectations[i].at - 1));
         expectations.delete(i);
       end else if (delay == 0 && slot_checks) begin
-        fail($sformatf("slot: %s not offered in the first admission cycle of its phase", expectations[i].label));
+        fail($sformatf("slot: %s not offered in the %s admission cycle of its phase", expectations[i].label,
+                       expectations[i].admission_cycle));
       end
     end
   endfunction
@@ -782,6 +785,27 @@ module tb_local_path;
     end
   endtask
 
+  // second flit of a phase, read behind the next head at the change
+  // B2 is enqueued after the next head read of P-2, so it is read behind B1 in the phase_start cycle.
+  task automatic case_second_offer();
+    longint start;
+    longint p;
+    begin_case("second offer of B, B1 held, B2 staged in P-2");
+    if (!case_chosen) return;
+    start_phases(PHASE_LEN_MIN, '{idle(), idle(), idle(), make_entry(DEST_A, 1'b1, 0), make_entry(DEST_B, 1'b1, 0),
+                                  make_entry(DEST_C, 1'b1, 0)});
+    wait_phase(PHASE_K - 1, start);
+    void'(stage_at(start + 1, DEST_B, "B1"));
+    wait_phase(PHASE_K, start);
+    p = start + PHASE_LEN_MIN;
+    reference = p;
+    void'(stage_at(p - 2, DEST_B, "B2"));
+    expect_offer(p + 1, DEST_B, "B1");
+    expect_offer(p + 2, DEST_B, "B2", "second");
+    wait_until(p + 2 * PHASE_LEN_MIN);
+    end_case();
+  endtask
+
   // budget of the next phase
   task automatic case_budget_next();
     int budgets[5] = '{1, 2, 4, 16, 0};
@@ -1094,6 +1118,7 @@ module tb_local_path;
     test_table();
     case_return_read();
     case_next_enqueue();
+    case_second_offer();
     case_budget_next();
     case_disabled_next();
     case_carry_budget();
@@ -1145,6 +1170,7 @@ module tb_local_path;
       "table": test_table();
       "return_read": case_return_read();
       "next_enqueue": case_next_enqueue();
+      "second_offer": case_second_offer();
       "budget_next": case_budget_next();
       "disabled_next": case_disabled_next();
       "carry_budget": case_carry_budget();
