@@ -107,7 +107,7 @@ bench-local-path:
 bench-local-path-catches:
 	rm -rf $(CHECKS_OUT)/bad_local_queue
 	mkdir -p $(CHECKS_OUT)/bad_local_queue
-	patch -s -o $(CHECKS_OUT)/bad_local_queue/local_queue.sv rtl/partition/local_queue.sv tests/cases/bad_local_queue.patch
+	patch -s -o - rtl/partition/local_queue.sv tests/cases/bad_local_queue.patch > $(CHECKS_OUT)/bad_local_queue/local_queue.sv
 	$(BENCH_SEEDS) --sources $(filter-out rtl/partition/local_queue.sv,$(link_partition_RTL)) \
 	    $(CHECKS_OUT)/bad_local_queue/local_queue.sv $(LOCAL_PATH_BENCH) --top tb_local_path \
 	    --runs tb/local_path/runs.txt --first-seed 1 --seeds 2 --jobs 4 --out $(CHECKS_OUT)/bad_local_path \
