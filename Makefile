@@ -154,6 +154,28 @@ $(BUILD)/%/equiv.pass: $(BUILD)/%/equiv.hash
 	$(call prove_equivalence,$*,$($*_RTL),$(@D)/place.v,$(@D)/equiv,$(@D))
 	cp $< $@
 
+# the late change, patched into a copy of the RTL
+ECO_RTL = $(BUILD)/eco/rtl
+
+eco-rtl:
+	rm -rf $(ECO_RTL)
+	mkdir -p $(dir $(ECO_RTL))
+	cp -r rtl $(ECO_RTL)
+	patch -d $(ECO_RTL)/.. -p1 -F0 --batch --no-backup-if-mismatch < eco/late_change.patch \
+	    || { rm -rf $(ECO_RTL); exit 1; }
+
+# and its bench
+ECO_TB = $(BUILD)/eco/tb
+
+eco-bench:
+	rm -rf $(ECO_TB)
+	mkdir -p $(dir $(ECO_TB))
+	cp -r tb $(ECO_TB)
+	patch -d $(ECO_TB)/.. -p1 -F0 --batch --no-backup-if-mismatch < eco/late_change_tb.patch \
+	    || { rm -rf $(ECO_TB); exit 1; }
+
+.PHONY: eco-rtl eco-bench
+
 # floorplan and scan targets on the placed partition
 check-floorplan: $(BUILD)/link_partition/place.odb
 	$(PYTHON) scripts/check_floorplan.py --block link_partition --def $(BUILD)/link_partition/place.def

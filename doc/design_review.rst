@@ -188,7 +188,8 @@ Second review
      - medium
      - A saturating 2-bit phase age on each entry of both landing buffers.
        Built by the late change, not now.
-     - ECO bench run late_change, ECO sign-off
+     - ECO bench runs bubble, phase_heads, core_reset and neighbour
+       (``eco/late_change_tb.patch``), ECO sign-off
    * - S6
      - A core reset of 8 ``clk`` cycles (9.4 ns) can fall between two
        ``pclk`` edges. The APB side does not see it, and an access in flight

@@ -37,7 +37,8 @@ Testbench
    * - ``tb/shuffle_tb_pkg.sv``
      - flit format, routing rules, register addresses
    * - ``tb/shuffle_scoreboard_pkg.sv``
-     - expected flits, order streams, latency, the phase rule
+     - expected flits, order streams, latency, the phase rule, the admission
+       order with aged transit
    * - ``tb/runs.txt``
      - the runs, one set of plusargs a line
 
@@ -405,6 +406,102 @@ It also derives the workload's phase schedule, as described in
 After a change to the model, ``python3 model/make_cases.py`` rewrites both
 files.
 
+Late change
+-----------
+
+The late change is verified by this testbench with ``eco/late_change_tb.patch``
+applied, against ``shuffle_top`` with ``eco/late_change.patch``. Its cases
+are added to ``bubble``, ``phase_heads``, ``core_reset`` and ``neighbour``,
+so ``tb/runs.txt`` keeps its twelve runs. On the frozen RTL each of the four
+runs fails at its first new case, with a local flit that leaves ahead of an
+aged transit flit.
+
+A transit flit is in its landing buffer 6 cycles after its ``rx`` transfer, or
+7 for a turn (:doc:`spec`, transit latency). Its age counts the phase starts
+seen while the entry is held, the age and the aged-head flag are each
+registered, and a flit reaches ``tx`` 2 cycles after admission. While a local
+flit waits for every slot, a lone transit flit therefore shows at ``tx`` between
+``PHASE_LEN + 10`` and ``2 x PHASE_LEN + 9`` cycles after its ``rx`` transfer,
+one cycle later for a turn, and always at the same offset of the phase. The
+specification does not say whether the entry is held from the cycle of the
+landing input register or from the cycle after, so the testbench accepts a
+lead of 10 or 11 cycles (11 or 12 for a turn), one value for every flit of a
+case.
+
+The scoreboard judges the admission order only on a link where the case keeps
+a local flit of the current phase ready in every slot, ``tx_ready`` high and
+credits to spare, and only for flits shown after 8 settled cycles. A transit
+flit that shows before its earliest aged cycle has passed a local flit while
+young. A local flit must not show while a transit flit for the link is past
+its latest aged cycle, with one cycle of slack and one more slot for each aged
+transit flit shown since that cycle. The other cases check the order of exits
+directly. All cases use a single phase whose entry names the destination one
+hop along the link, with no budget, so that a backlog of local flits offers
+one in every slot.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 58 28
+
+   * - Run
+     - Case
+     - Check
+   * - ``bubble``
+     - ``yp`` at 1 credit with a turning flit and a local flit waiting for
+       100 cycles in phases of 8 cycles, then 8 straight flits. The credit
+       limit is lifted afterwards.
+     - the 8 straight flits pass on 1 credit, the aged turning flit does not
+       leave before 2 credits and then leaves ahead of the local flit
+   * - ``bubble``
+     - ``yp`` held with 3 local flits on its transmit side, 6 straight and 6
+       turning flits aged in its landing buffers and 4 local flits behind
+       them, then released.
+     - after the 3 held flits the 12 transit flits leave ahead of every
+       local flit, straight and turning flits alternating
+   * - ``bubble``
+     - S5. ``xp`` with a backlog of 100 local flits, then 8 straight flits
+       back to back, which fill its straight landing buffer.
+     - the eighth flit shows within ``2 x PHASE_LEN + 18`` cycles (34) of its
+       ``rx`` transfer, which is its own lead of 10 or 11 cycles and two
+       phases, 7 slots for the flits ahead and one of slack
+   * - ``bubble``
+     - The existing case of a phase of 2,000 cycles, in which the waiting
+       straight flits are young.
+     - a local flit of the current phase is among the first 4 exits
+   * - ``phase_heads``
+     - Straight flits into ``xp`` and turning flits into ``yp``, one of each
+       every 9 cycles in phases of 8 cycles, so that they arrive at every
+       offset of the phase and each is alone in its landing.
+     - each flit shows at the offset of the phase that its own landing write
+       gives, the waits falling by one a step from ``2 x PHASE_LEN + 9`` to
+       ``PHASE_LEN + 10`` (one more for turns), and both landings at the same
+       offset
+   * - ``core_reset``
+     - ``xp`` held for 120 cycles before the reset of 48 cycles, so that the
+       reset finds its landing full of aged flits, which are lost with it.
+       The sweep of ``phase_heads`` into ``xp`` then runs on a fresh
+       ``RUN``.
+     - every flit waits for two phase starts of the new run, as in
+       ``phase_heads``
+   * - ``neighbour``
+     - ``yp`` held with 3 local flits on its transmit side, 6 straight and 6
+       turning flits in its landing buffers and 6 local flits behind them,
+       in phases of 16 cycles. The ``yp`` neighbour is down for 80 cycles,
+       and ``tx_ready`` returns 10 cycles after the link is up again.
+     - after the 3 held flits the 12 transit flits leave ahead of every
+       local flit
+
+A neighbour reset does not write the landing buffers, and the phase sequencer
+keeps running because ``RUN`` stays set. The flits keep their place
+(:doc:`interface`, link protocol) and their ages go on counting. Within the
+10 cycles after the link returns a landing written at the outage could see at
+most one phase start, so the order in ``neighbour`` also shows that the ages
+were kept. A core reset empties the landing buffers, so only flits written
+after it are judged.
+
+The new cases add about 4,000 cycles to the twelve runs, about 1% of their
+390,000, and between 700 and 1,250 to each of the four runs.
+
 Not checked
 -----------
 
@@ -427,7 +524,10 @@ Not checked
   configuration bus's time-out, which no port can reach.
 - A change of ``PHASE_LEN``, ``PHASE_COUNT`` or a phase entry while running;
   the phase rule is not judged after one.
-- The late change (S5).
+- The age of landing flits held while ``RUN`` is clear, because the phase
+  that ends when ``RUN`` is cleared may or may not count as a phase start.
+- The admission order with aged transit in random traffic, where the cycle of
+  a landing write is not known at the pins.
 
 Mutants
 -------
