@@ -188,3 +188,30 @@ the file named in its first column.
      - 0
      - 0
      - 46,706, 8,070
+   * - 11
+     - top RTL, workload, scratch copies
+     - simulation
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 12
+     - partition, local path change, commit 6e0eb63
+     - sign-off, PASS
+     - +62.0
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 37,210, 6,485
+   * - 12
+     - top, local path change, commit 6e0eb63
+     - sign-off, OPEN (goal)
+     - +107.7
+     - 0
+     - +4.6
+     - 0
+     - 0
+     - 47,836, 8,161

@@ -1,40 +1,40 @@
 name,figure,value
-link_partition,bench_cycles,14248
+link_partition,bench_cycles,14800
 link_partition,bench_eject_latency_cycles,7
-link_partition,bench_flits_per_cycle,3.785
-link_partition,bench_host_flits_per_cycle,0.927
+link_partition,bench_flits_per_cycle,3.809
+link_partition,bench_host_flits_per_cycle,0.937
 link_partition,bench_transit_latency_cycles,9
 link_partition,bench_window_end_ns,12575
 link_partition,bench_window_start_ns,10167
-link_partition,cell_area_um2,6469.47
+link_partition,cell_area_um2,6484.63
 link_partition,core_area_um2,20126.3
 link_partition,die_area_um2,20750.8
 link_partition,excepted_endpoints,0
 link_partition,exceptions,2
-link_partition,hold_slack_ns,0.010801
+link_partition,hold_slack_ns,0.009842
 link_partition,period_ns,1.176
-link_partition,power_mw,53.159
-link_partition,setup_slack_ns,0.053737
-link_partition,synth_cells,28054
-link_partition,timed_endpoints,46224
-link_partition,wire_length_um,409568
-shuffle_top,bench_cycles,13814
+link_partition,power_mw,52.9548
+link_partition,setup_slack_ns,0.062014
+link_partition,synth_cells,28399
+link_partition,timed_endpoints,46328
+link_partition,wire_length_um,417054
+shuffle_top,bench_cycles,13772
 shuffle_top,bench_eject_latency_cycles,7
-shuffle_top,bench_flits_per_cycle,3.783
-shuffle_top,bench_host_flits_per_cycle,0.938
+shuffle_top,bench_flits_per_cycle,3.819
+shuffle_top,bench_host_flits_per_cycle,0.932
 shuffle_top,bench_transit_latency_cycles,9
 shuffle_top,bench_window_end_ns,12575
 shuffle_top,bench_window_start_ns,10167
-shuffle_top,cell_area_um2,8069.9
+shuffle_top,cell_area_um2,8160.99
 shuffle_top,core_area_um2,108418
 shuffle_top,die_area_um2,109877
 shuffle_top,excepted_endpoints,344
 shuffle_top,exceptions,17
-shuffle_top,hold_slack_ns,0.005156
+shuffle_top,hold_slack_ns,0.004644
 shuffle_top,max_delays_ns,11.176
 shuffle_top,period_ns,1.176
-shuffle_top,power_mw,221.146
-shuffle_top,setup_slack_ns,0.135396
-shuffle_top,synth_cells,28892
-shuffle_top,timed_endpoints,64788
-shuffle_top,wire_length_um,727030
+shuffle_top,power_mw,220.34
+shuffle_top,setup_slack_ns,0.107683
+shuffle_top,synth_cells,29138
+shuffle_top,timed_endpoints,64924
+shuffle_top,wire_length_um,732687
