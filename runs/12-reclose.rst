@@ -216,5 +216,9 @@ The sign-off's own equivalence check passed on the same design (6 of 6), and
 the gate-level runs passed 24 of 24 at both levels. A reset named in the
 equivalence job, with registers that no reset sets chosen after it, used up
 its budget without a verdict, and so did the same job on an RTL copy that
-resets the one new register without a reset (the fetch budget count). The
-cause is not found, so the step fails, and it is the first open item.
+resets the one new register without a reset (the fetch budget count). Other
+forms of the claim ended undecided as well: registers that settle after a
+few cycles, the job without the synthesis stages as hints, both designs from
+the reset, and registers paired one to one (538 golden registers have no
+named partner). The cause is not found, so the step fails, and it is the
+first open item.
