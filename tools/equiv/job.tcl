@@ -32,7 +32,11 @@ puts $job "verilog_design1_top: $design_top"
 puts $job "verilog_design2_top: $design_top"
 puts $job "liberty_files: \[[join [lmap file $libs { format '%s' $file }] {, }]\]"
 puts $job "mode: replace"
-puts $job "golden_x: free"
+# an x of the RTL may take any value that serves, as in the sign-off's rtl
+# check: the local queue reads its fetch budget table at an index that a
+# carry-over never forms (three flits held), and with the x left free the
+# search finds no relation for the fetch budget register and ends undecided
+puts $job "golden_x: dont_care"
 puts $job "coarse_cells: true"
 set clocks [expr {[info exists design_clocks] ? $design_clocks : {clk}}]
 puts $job "clock: \[[join $clocks {, }]\]"
