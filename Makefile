@@ -6,6 +6,7 @@ KLAYOUT ?= klayout
 include tools/tools.mk
 include scripts/checks.mk
 -include model/murphi/model.mk
+include model/formal/formal.mk
 
 .DEFAULT_GOAL := all
 .PHONY: all ci ci-flow check-floorplan check-floorplan-catches early-link_partition early-shuffle_top FORCE
@@ -34,7 +35,7 @@ EQUIV_INPUTS = $($*_RTL) flow/lib/kit.tcl $(wildcard tools/equiv/*) $(SETTINGS)
 all: ci-flow
 
 # the landing checks; each step runs even when an earlier one fails
-CI_STEPS = ci-flow bench-local-path bench-local-path-catches signoff-function-link_partition signoff-function-shuffle_top \
+CI_STEPS = ci-flow prove-local-queue-held prove-local-queue-held-catches bench-local-path bench-local-path-catches signoff-function-link_partition signoff-function-shuffle_top \
 	early-link_partition early-shuffle_top
 
 ci:

@@ -6,6 +6,7 @@ orders of events. The ring model covers the credit loops of a Y ring with
 their lanes, the bubble rule and the reset of one node. The local queue model
 follows the local queue pipeline cycle by cycle with its memories, tables and
 head registers. Both are written from the specification, not from the RTL.
+A property proof on the local queue RTL bounds the flits that it holds.
 
 ``make model`` runs them with rumur (Debian package ``rumur``), outside CI.
 Each verifier is compiled with ``cc -O2 -mcx16`` and runs on 2 threads, and a
@@ -407,6 +408,28 @@ protocol and rules 5 to 14 to the local queue.
     flit in the second entry and makes its link word the next fetch pointer.
     When it reads the upcoming tail, the next fetch pointer becomes invalid,
     and the next enqueue to that destination writes it.
+
+Held-flit bound
+---------------
+
+The local queue selects the fetch budget left after a carry-over from a table
+of three entries, one for each count of flits held at the change (none, a head,
+a head and a second head or a read in flight). The count is two bits wide, and
+the RTL leaves the fourth index undefined. A SymbiYosys proof by k-induction
+(``make prove-local-queue-held``, model/formal/) shows on the local queue RTL,
+with every input free, that after reset the second head is never valid
+without the head, that the head, the second head and a read in flight are
+never held at once, and so that the fourth index is never formed at a
+carry-over. The clock gates pass the clock in the proof, because they drive
+only the flit registers, which no control state reads, and the memories'
+read data is left free. The proof closes at depth 20 in a few seconds.
+``make prove-local-queue-held-catches`` runs it on a copy whose read room
+ignores a read in flight (tests/cases/bad_local_queue_held.patch), and the
+bound then fails after 4 cycles. Both run in CI.
+
+The equivalence of the partition's netlist to its RTL rests on this bound,
+since it reads an undefined value of the RTL as one that may be chosen
+(tools/README.rst).
 
 Not modelled
 ------------
