@@ -300,3 +300,59 @@ drc-%:
 	    -j $(SIGNOFF_CORES_$(word 1,$(subst -, ,$*))) --out $(BUILD)/signoff/drc_$*
 
 .PHONY: drc-seeds
+
+# hand-off folders: GDS, abstract, netlist, timing model and parasitics for
+# each corner, and the SDC of each mode, all from the final stage
+HANDOFF = $(BUILD)/handoff
+HANDOFF_CORNERS = ss tt ff
+HANDOFF_MODES = func shift
+HANDOFF_CELL = $(patsubst %_eco,%,$*)
+HANDOFF_LIST = $(PYTHON) scripts/handoff_list.py
+
+handoff-%: $(BUILD)/%/final.gds $(BUILD)/%/views.done scripts/handoff_list.py
+	@test "$$(cat $(BUILD)/$*/views.done)" = final || { echo "views of $* are from the $$(cat $(BUILD)/$*/views.done) stage"; exit 1; }
+	rm -rf $(HANDOFF)/$*
+	mkdir -p $(HANDOFF)/$*
+	cp $(BUILD)/$*/final.gds $(HANDOFF)/$*/$(HANDOFF_CELL).gds
+	cp $(addprefix $(BUILD)/$*/views/$(HANDOFF_CELL),.lef .v) $(HANDOFF)/$*/
+	cp $(foreach corner,$(HANDOFF_CORNERS),$(addprefix $(BUILD)/$*/views/$(HANDOFF_CELL)_$(corner),.lib .spef)) $(HANDOFF)/$*/
+	for mode in $(HANDOFF_MODES); do cp constraints/$(HANDOFF_CELL)/$$mode.sdc $(HANDOFF)/$*/$(HANDOFF_CELL)_$$mode.sdc || exit 1; done
+	$(HANDOFF_LIST) $(HANDOFF)/$* --cell $(HANDOFF_CELL) --corners $(HANDOFF_CORNERS) --modes $(HANDOFF_MODES)
+
+# the top is handed off with the partition that it instantiates, and its own
+# views read the partition's timing models
+handoff-shuffle_top: handoff-link_partition
+handoff-shuffle_top_eco: handoff-link_partition_eco
+$(BUILD)/shuffle_top/views.hash $(BUILD)/shuffle_top_eco/views.hash: private SETTINGS += $(TOP_VIEWS)
+$(BUILD)/shuffle_top_eco/views.hash $(BUILD)/shuffle_top_eco/views.done: private PARTITION_VIEWS = $(BUILD)/link_partition_eco/views
+
+# an ECO level keeps its block's settings and constraints, and its final
+# database and GDS come from the ECO's own rules
+$(BUILD)/%_eco/views.hash: $(BUILD)/%_eco/final.odb FORCE
+	@$(HASH) $@ $(BUILD)/$*_eco/final.def $(VIEW_INPUTS) --text final
+
+$(BUILD)/%_eco/views.done: $(BUILD)/%_eco/views.hash
+	rm -f $@
+	$(call layout_view,$*,ss,final,$(@D))
+	$(call layout_view,$*,tt,final,$(@D))
+	$(call layout_view,$*,ff,final,$(@D))
+	echo final > $@
+
+$(BUILD)/%_eco/final.odb:
+	@test -f $@ || { echo "$@ is missing: the ECO must be built first"; exit 1; }
+
+$(BUILD)/%_eco/final.gds:
+	@test -f $@ || { echo "$@ is missing: the ECO must be built first"; exit 1; }
+
+# the list must fail on a folder that lacks a view and holds a GDS wider than
+# its abstract and a timing model of another cell
+handoff-list-catches:
+	$(HANDOFF_LIST) tests/cases/handoff_missing --cell bad_block --corners $(HANDOFF_CORNERS) --modes $(HANDOFF_MODES) \
+	    --out $(BUILD)/checks/handoff_missing.txt --expect-failures tests/cases/handoff_missing.expected
+
+# the README's picture, from the merged top GDS
+picture-gds: $(BUILD)/shuffle_top/final.gds flow/shuffle_top/gds_picture.py
+	$(PYTHON) flow/shuffle_top/gds_picture.py --gds $< --macro-lefs $(wildcard $(FLOW_HOME)/platforms/asap7/lef/fake*.lef) \
+	    --width 800 --out runs/shuffle_top_gds.png
+
+.PHONY: handoff-list-catches picture-gds

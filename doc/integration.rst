@@ -11,32 +11,197 @@ edges. Software configures it over APB. The ports and registers are given in
 Hand-off views
 --------------
 
-The Makefile builds every view below from a clean checkout.
+Each level is handed off from its final stage as one folder,
+``build/handoff/LEVEL/``, which ``make handoff-LEVEL`` rebuilds. The target
+first brings the level's flow up to date, so from an empty build folder
+``make handoff-shuffle_top`` builds both levels to GDS and writes both
+folders, because the top is handed off with the partition that it
+instantiates. Every file is named after the level's module:
 
 .. list-table::
    :header-rows: 1
 
-   * - View
+   * - File
      - Content
-   * - GDS
-     - the whole block with the four partitions merged in
-   * - LEF
-     - the block's abstract, with signal pins on M4 to M7, power on M8 and
-       M9, and obstructions on M1 to M7
-   * - Liberty
-     - one timing model for each sign-off corner (SS at 0.63 V and 100 C,
-       and FF)
-   * - netlist
-     - Verilog of ``shuffle_top`` with the four ``link_partition``
-       instances, and the netlist of the partition
-   * - SPEF
-     - parasitics of the top and of the partition, one file for each RC
-       corner (maximum with SS, minimum with FF)
-   * - SDC
-     - one file for each mode, ``func`` and ``shift``
+     - Taken from
+   * - ``CELL.gds``
+     - the layout, with each SRAM as an empty cell
+     - ``final.gds``
+   * - ``CELL.lef``
+     - the abstract
+     - ``views/``, written from the final database
+   * - ``CELL.v``
+     - the netlist without fill cells
+     - ``views/``
+   * - ``CELL_ss.lib``, ``CELL_tt.lib``, ``CELL_ff.lib``
+     - the timing model at each corner, in the ``func`` mode
+     - ``views/``
+   * - ``CELL_ss.spef``, ``CELL_tt.spef``, ``CELL_ff.spef``
+     - the parasitics of the final database
+     - ``views/``
+   * - ``CELL_func.sdc``, ``CELL_shift.sdc``
+     - the constraints of each mode
+     - ``constraints/CELL/``
 
-The SRAMs are the kit's abstract macros. Timing and power figures that involve
-them rest on abstract models and are estimates.
+``contents.txt`` in the folder lists every file with its view, corner or
+mode, size and sha256. ``scripts/handoff_list.py`` writes it and refuses,
+writing no list, when a file is missing or empty, when a view names another
+cell, when the GDS has another top cell or an extent other than the
+abstract's outline, or when the folder holds anything else. ``make
+handoff-list-catches`` runs it on ``tests/cases/handoff_missing/``, which
+lacks a SPEF and holds a GDS wider than its abstract and a timing model of
+another cell, and expects exactly those three failures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Cells
+     - Used for
+   * - ``ss``
+     - SS, 0.63 V, 100 C
+     - setup and hold
+   * - ``tt``
+     - TT, 0.70 V, 25 C
+     - power and static drop
+   * - ``ff``
+     - FF, 0.77 V, 0 C
+     - hold
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Outline (um)
+     - Signal pins
+     - Supply pins
+     - Obstructions
+   * - ``link_partition``
+     - 167.076 x 124.2
+     - 1,153 on M4, 515 on M6
+     - M6
+     - M1 to M6
+   * - ``shuffle_top``
+     - 408.996 x 268.65
+     - 2,068 on M4, 741 on M5, 12 on M6, 544 on M7
+     - M9
+     - M1 to M9
+
+The top's netlist instantiates ``link_partition`` four times, and that module
+is in the partition's netlist. The top's GDS has the partition's layout merged
+into the four instances, while its SPEF holds only the top's own nets. Its
+timing models take the paths through the partitions from the partition's
+models. Flat timing of both levels reads the two netlists, the top's SPEF and
+the partition's SPEF on each instance (``make flat-timing-shuffle_top``).
+
+Each corner's timing model and SPEF are written in a session that holds that
+corner's libraries alone. With several corners loaded, every model took the
+slow corner's clock-to-output, which hides hold misses at the level above.
+The models are written from the ``func`` SDC without its
+``set_driving_cell``, because the model would otherwise count the driver of
+the clock port into every arc (about 25 ps). The chip's own drivers and loads
+are applied when the block is timed. ``scan_en`` carries no arc, since case
+analysis holds it in ``func``. Shift paths across the partition boundary are
+timed flat and by the top's sign-off.
+
+The route stage extracts its database once (``route.spef``, which the
+flow's timing and flat timing read), and each view session extracts the final
+database again and writes one file per corner. These per-corner files are
+handed off. The kit has one set of extraction rules, so the three files hold
+the same parasitics and differ only in the last digits of some values.
+Sign-off extracts the final layout again with the same rules and its own via
+resistances, and reads one file at every corner. On the same layouts its
+nets total 72.4 pF in the partition and 139.8 pF at the top, about 7% less
+than the handed-off files (78.0 and 150.7 pF).
+
+The SDC of each mode is the committed one, with the drivers and loads that
+sign-off takes. It sources the sign-off installation's ``sdc.tcl``, which
+sets the port delays from the mean clock arrival at the registers. A tool
+without that file must set the port delays itself, counted from the same
+arrival on the routed layout.
+
+The SRAMs are the kit's abstract macros, with Liberty at one typical corner
+and no layout. Timing and power figures that involve them rest on abstract
+models and are estimates.
+
+The late change builds ``link_partition_eco`` and ``shuffle_top_eco`` in
+``build/link_partition_eco`` and ``build/shuffle_top_eco``. ``make
+handoff-link_partition_eco`` and ``make handoff-shuffle_top_eco`` hand them
+off as above, under the same module names. The ECO's own rules must have
+written ``final.odb``, ``final.def`` and ``final.gds`` there. The views are
+then written with the block's settings and constraints, and the top's views
+read the ECO partition's timing models.
+
+Port budgets
+------------
+
+Each boundary between a partition and the spine is registered on both sides.
+The partition keeps 30% of the period on its side of each spine pin and the
+top 70%, and its link pins keep the top's 420 ps plus about 20 ps of top
+wire, as :doc:`spec` derives (Timing budgets). The same budgets serve all four
+copies in both orientations. Delays are counted from the mean clock arrival
+at the registers, every input is driven by a ``BUFx4_ASAP7_75t_R``, and
+minimum delays are 0 on every port. The partition's budgets are those of its
+sign-off configuration:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition ports
+     - Mode
+     - Delay outside, in and out
+     - Left inside
+     - Output load
+   * - ``rx_*``, ``tx_*``
+     - ``func``, ``shift``
+     - 440 ps
+     - 736 ps in ``func``
+     - 5 fF
+   * - ``up`` (out), ``peer_up`` (in)
+     - ``func``, ``shift``
+     - 440 ps
+     - 736 ps in ``func``
+     - 5 fF
+   * - ``spine_*``, ``rst_n``, ``link_id``, ``scan_*``
+     - ``func``
+     - 823 ps
+     - 353 ps
+     - 10 fF
+   * - the same
+     - ``shift``
+     - 7.0 ns
+     - 3.0 ns
+     - 10 fF
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top ports
+     - Clock
+     - Delay outside, in and out
+     - Output load
+   * - ``link_L_*``
+     - ``clk``
+     - 420 ps
+     - 5 fF
+   * - ``host_*``
+     - ``clk``
+     - 590 ps
+     - 10 fF
+   * - ``apb_*``
+     - ``pclk``
+     - 4.5 ns
+     - 5 fF
+   * - ``scan_in``, ``scan_out``
+     - ``clk`` for chains 0 to 18, ``pclk`` for chain 19
+     - 500 ps
+     - 5 fF
+
+The top keeps the functional budgets in ``shift`` too. ``rst_n`` and
+``presetn`` are bounded by a maximum delay of one period of their own clock
+in ``func`` and of the 10 ns shift period in ``shift``. The clock uncertainty
+is 35 ps for setup and 8 ps for hold in every mode, and the derates are 5%,
+with 10% on the SRAMs.
 
 Clocks and resets
 -----------------
@@ -74,8 +239,8 @@ refused.
 Pins and orientation
 --------------------
 
-The estimated die is 388 x 258 um. The final outline is the one in the LEF.
-The block is placed R0 or MY. MY exchanges the west and east link sides.
+The die is 408.996 x 268.65 um (109,877 um2), the outline in the LEF. The
+block is placed R0 or MY. MY exchanges the west and east link sides.
 
 .. list-table::
    :header-rows: 1
@@ -110,19 +275,19 @@ The block is placed R0 or MY. MY exchanges the west and east link sides.
      - M5, M7
 
 The port budgets assume a PCS adjacent to each link edge and a DMA across the
-die. They are listed in :doc:`spec` (Timing budgets). The host pins fill about
-half of the M5 and M7 tracks along the spine, so the chip's wiring should
-reach them straight from the north.
+die. The host pins fill about half of the M5 and M7 tracks along the spine, so
+the chip's wiring should reach them straight from the north.
 
 Power
 -----
 
-VDD and VSS are connected on M8 and M9, which the block uses for power only.
-The block's grid is analysed from pad-sized sites on M9 at a pitch of 35 um or
-less, an array of 12 x 8 sites for each net on the estimated die. The chip's
-bumps must land on these sites. The block's static drop of 3% per rail is
-measured from these sites, so the drop in the package and bumps is outside it
-and must be budgeted by the chip.
+VDD and VSS are connected on M9, which with M8 the block uses for power only.
+The block's grid is analysed from 345 pad-sized sites of 14 um on M9, a
+checkerboard of 23 x 15 sites at a pitch of 17.5 um in which the sites of
+each net are 35 um apart (173 for VDD and 172 for VSS). The chip's bumps must
+land on these sites. The block's static drop of 3% per rail is measured from
+them, so the drop in the package and bumps is outside it and must be budgeted
+by the chip.
 
 Process and thermal monitor
 ---------------------------
@@ -175,11 +340,11 @@ Software bring-up
 7. Start the DMA.
 
 Entries of the current and the next phase may be rewritten while running, and
-take effect in this round or the next. A node is taken down by a core reset.
-Clearing ``CTRL.RUN`` while a neighbour stays up leaves the credit state of the
-link wrong (:doc:`design_review`, R2), so it is not used until that fault is
-fixed. After the fix, ``RUN`` must stay clear for longer than the PCS takes to
-carry ``link_L_up`` to the neighbour and back.
+take effect in this round or the next. A node is taken down by a core reset,
+or by clearing ``CTRL.RUN``. The egress count is then held at 0 on both ends
+of each link and the credits owed are rebuilt once both ends are up again
+(:doc:`design_review`, R2). ``RUN`` must stay clear for longer than the PCS
+takes to carry ``link_L_up`` to the neighbour and back.
 
 What the block expects of the DMA
 ---------------------------------
@@ -196,8 +361,8 @@ The block also relies on the following.
   4 host flits per 5 cycles through its local lane, so a stream that feeds one
   link at a time runs at 0.8 flits per cycle at most (0.64 was measured in the
   bench run host, once the local store is full and enqueues and dequeues share
-  its port), below the 0.984 that a
-  node injects in an all-to-all at full link rate.
+  its port), below the 0.984 that a node injects in an all-to-all at full
+  link rate.
 - No more than 257 flits wait for one link. A partition's local queue holds
   253 flits in its store and 4 in staging, and when it is full, the stream
   stops for all links at the next beat that carries a flit for that
@@ -206,3 +371,65 @@ The block also relies on the following.
   an all-to-all, one or two per beat. While ``host_out_tready`` is low,
   ejected flits fill the transit buffers, which then stop the links into this
   node and hold up traffic in the torus.
+
+Risks
+-----
+
+The partition is signed off (SIGNOFF PASS) and the top is open on the
+workload goal alone (SIGNOFF OPEN), on the layouts of ``runs/12-reclose.rst``.
+The points below are open or rest on a thin margin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 55 25
+
+   * - Item
+     - Risk
+     - Record
+   * - workload throughput
+     - The all-to-all workload moves 3.82 flits per cycle against 4.0, and
+       the local and host paths reach about 3.85 at best. Over seeds 1 to 32
+       the worst seed measures 3.69. Before the local path change the figure
+       fell with more rounds of the schedule ahead of the bench window (2.75
+       to 3.66 after 16 rounds), which has not been measured again.
+     - ``signoff/pending``, run records 08 and 11
+   * - equivalence of the placed partition
+     - The flow's equivalence of the placed netlist to the RTL ended
+       undecided after the local path change. It passes once the RTL's x at
+       the unused fourth index of the local queue's fetch budget table is
+       read as a free choice, and ``make prove-local-queue-held`` proves
+       that index is never formed. The sign-off's own equivalence check
+       passes.
+     - ``signoff/pending``, run record 12, ``tools/README.rst``
+   * - hold at FF
+     - Flat hold is +6.8 ps, on a host input through its buffer and a mux
+       into ``u_host_ingress.head_data``, wholly in the top. The top alone
+       reads +4.6 ps against the partition's timing model. The chip must
+       keep the host inputs' minimum delay at 0 or more from the mean clock
+       arrival.
+     - run record 12
+   * - SRAM models
+     - The SRAMs have Liberty at one typical corner (timed with 10%
+       derates) and no layout, so drc and lvs stop at their outlines, and
+       their power is taken as 4 mW for each 256x128 and 1 mW for each
+       smaller macro.
+     - :doc:`spec` (Power)
+   * - drc sample
+     - The drc deck runs on a sample of windows (222 of 1,107 at the top).
+       The partition passed on two more draws, which together cover 44% of
+       its windows. The top's other draws have not been run.
+     - run record 12
+   * - late change
+     - The aged-head preemption (review case S5) is not in the layouts. Its
+       ECO changes the partition, so both levels must be closed and handed
+       off again (``make handoff-shuffle_top_eco``).
+     - :doc:`spec` (Late change)
+   * - mutant survivor 110
+     - The top's one surviving control mutant, in the partition's fetch
+       budget, has not been analysed.
+     - run record 12
+   * - merged top GDS
+     - The merge writes time stamps, so the sha256 of the top's GDS changes
+       with every rebuild of the same layout. Compare it by its layout, not
+       by its hash.
+     - ``flow/shuffle_top/gds.py``

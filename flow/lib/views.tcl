@@ -5,7 +5,11 @@ set views $flow_out/views
 file mkdir $views
 
 # one corner in the session, or every view would take the slow corner's clock-to-output
-foreach file [concat [kit_libs [string toupper $corner] $design_vts] [kit_macro_libs $design_macros]] {
+set libraries [concat [kit_libs [string toupper $corner] $design_vts] [kit_macro_libs $design_macros]]
+if {[info exists design_block_libs]} {
+    lappend libraries {*}[dict get $design_block_libs $corner]
+}
+foreach file $libraries {
     read_liberty $file
 }
 read_db $flow_out/$stage.odb

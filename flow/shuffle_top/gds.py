@@ -91,7 +91,10 @@ def main():
     technology = db.Technology()
     technology.load(listing["tech"][0])
     options = technology.load_layout_options
-    options.lefdef_config.lef_files = listing["lef"] + [lef for _, lef, _ in arguments.block]
+    # the blocks' LEFs stay out: the reader looks them up from the DEF's folder,
+    # so a relative path was never found, and an absolute one would place the
+    # mirrored copies right before place_turned moves them again
+    options.lefdef_config.lef_files = listing["lef"]
     layout = db.Layout()
     layout.read(arguments.def_file, options)
     top = layout.top_cell()

@@ -1,0 +1,3 @@
+module bad_block (clk);
+  input clk;
+endmodule

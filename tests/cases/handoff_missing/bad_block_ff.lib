@@ -1,0 +1,4 @@
+library (bad_block_ff) {
+  cell ("other_block") {
+  }
+}

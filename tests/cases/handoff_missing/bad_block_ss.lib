@@ -1,0 +1,4 @@
+library (bad_block_ss) {
+  cell ("bad_block") {
+  }
+}

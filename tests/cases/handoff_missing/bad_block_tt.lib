@@ -1,0 +1,4 @@
+library (bad_block_tt) {
+  cell ("bad_block") {
+  }
+}
