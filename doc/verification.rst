@@ -250,7 +250,17 @@ not repeat the traffic of the RTL run of the same seed.
        arriving at every offset of the round while the queues are empty;
        consecutive phases with one destination on all four links, with and
        without budgets; a flooded queue served at its budget of 6 flits a
-       round within 13 rounds. The first rounds after ``RUN`` at phase
+       round within 13 rounds. Rounds of three phases of 16 cycles in which
+       each link carries one destination over from a phase without a budget
+       into a phase of budget 2 (``xp``, ``yp``) or 1 (``xm``, ``ym``),
+       followed by a phase of another destination. A lone flit for the
+       carried destination is sent on each link every 53 cycles, ten times,
+       so that the flits arrive at every fifth offset of the round. A flit
+       that arrives after the carry-over finds its queue empty and must be
+       read in the same phase, so only the other destination's phase may
+       hold a flit back, and no lone flit may take more than 17 cycles
+       (the phase and one cycle of slack) longer than the quickest on its
+       link. The first rounds after ``RUN`` at phase
        lengths of 8 to 16 cycles with every queue backlogged, the phase
        count changed each time, so that a round ends where the block does
        not expect it and the next head is fetched late. One destination in
@@ -258,7 +268,7 @@ not repeat the traffic of the RTL run of the same seed.
        its own value and single flits arrive, so that some writes restart
        the head fetch just before a phase starts. Then mixed with transit
        and stalls.
-     - D4, S3, budgets, entry writes
+     - D4, S3, budgets, carry-over, entry writes
    * - ``random``
      - A random node and torus (3 to 8 each way), random phase length and
        budgets, random stalls everywhere, and ``RUN`` cleared and set four
@@ -587,6 +597,18 @@ mutant check.
      - local path unit bench, ``second_offer``: the next head is read again in
        every cycle, enqueues stall, and a flit staged two cycles before the
        change is offered a cycle late
+   * - bit 1 of ``held_at_carry`` stuck at 1 where the fetch budget's zero
+       flag is loaded at a carry-over (``local_queue``)
+     - ``phase_heads``: lone flits after a carry-over into a phase of budget
+       1 or 2. With no flit held at the change, the flag is taken as if two
+       were held and is set, so a flit that arrives in that phase is not
+       read until its destination's next phase and waits a phase longer than
+       the bound. With one flit held, the flag comes from the table's
+       undefined fourth entry, which can only refill the head register past
+       the budget or stop reads that the budget allows. In a four-state run
+       that entry is unknown and reaches ``tx_valid`` in the consecutive
+       phases of ``phase_heads``, but sign-off's two-state run does not see
+       it.
    * - ``load_count != 1`` stuck at 1 (``local_queue``)
      - not observable: after a queue of one flit is loaded nothing is left
        to read, and the next enqueue to it sets the read pointer before any
