@@ -35,3 +35,8 @@ define prove_equivalence
 	cd $$(realpath $(4)) && $(EQUIV) --config job.yaml > result.txt 2>&1 || { tail -5 result.txt; exit 1; }
 	grep -h "Verdict" $(4)/result.txt
 endef
+
+# late change of block $(1) by script $(2) on the database in folder $(3), with the patch $(4), into folder $(5)
+define layout_eco
+	BLOCK=$(1) FROZEN=$(3) PATCH=$(4) OUT=$(5) $(LAYOUT) $(2) > $(5)/eco.log 2>&1 || { tail -20 $(5)/eco.log; exit 1; }
+endef
