@@ -177,6 +177,35 @@ eco-bench:
 
 .PHONY: eco-rtl eco-bench
 
+# the late change on the signed-off partition database. The database is only
+# read and has no rule here, because the stage rules would rebuild it in a
+# build folder at another path.
+ECO_START ?= $(BUILD)/link_partition
+ECO_OUT = $(BUILD)/link_partition_eco
+ECO_PARTITION_RTL = $(patsubst rtl/%,$(ECO_RTL)/%,$(link_partition_RTL))
+ECO_LEF = $(FLOW_HOME)/platforms/asap7/lef
+ECO_LIBERTY = $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_SS_nldm_*.lib.gz)
+
+eco-link_partition: eco-rtl eco-bench
+	@test -f $(ECO_START)/final.odb -a -f $(ECO_START)/final.v -a -f $(ECO_START)/synth.v \
+	    || { echo "no signed-off partition in $(ECO_START)"; exit 1; }
+	rm -rf $(ECO_OUT)
+	mkdir -p $(ECO_OUT)/reports
+	sed -e 's|"rtl/|"$(ECO_RTL)/|' -e 's|"tb/|"$(ECO_TB)/|' designs/link_partition.json > $(ECO_OUT)/design.json
+	$(call synthesize,link_partition,$(ECO_PARTITION_RTL),$(ECO_OUT))
+	$(PYTHON) scripts/eco_patch.py --old $(ECO_START)/synth.v --new $(ECO_OUT)/synth.v \
+	    --database $(ECO_START)/final.v --def $(ECO_START)/final.def --lef $(ECO_LEF) --liberty $(ECO_LIBERTY) \
+	    --inserted 'scan_out*' --patch $(ECO_OUT)/late_change.patch --report $(ECO_OUT)/reports/eco_registers.txt
+	$(call layout_eco,link_partition,flow/link_partition/late_change.tcl,$(ECO_START),$(ECO_OUT)/late_change.patch,$(ECO_OUT))
+	$(KLAYOUT) -zz -rd def_path=$(ECO_OUT)/final.def -rd files=$(ECO_OUT)/final.stream.txt -rd out=$(ECO_OUT)/final.gds \
+	    -r flow/lib/merge_gds.py > $(ECO_OUT)/stream.log 2>&1 || { tail -20 $(ECO_OUT)/stream.log; exit 1; }
+	$(call layout_view,link_partition,ss,final,$(ECO_OUT))
+	$(call layout_view,link_partition,tt,final,$(ECO_OUT))
+	$(call layout_view,link_partition,ff,final,$(ECO_OUT))
+	@cat $(ECO_OUT)/reports/eco.summary.txt
+
+.PHONY: eco-link_partition
+
 # floorplan and scan targets on the placed partition
 check-floorplan: $(BUILD)/link_partition/place.odb
 	$(PYTHON) scripts/check_floorplan.py --block link_partition --def $(BUILD)/link_partition/place.def
