@@ -206,6 +206,61 @@ eco-link_partition: eco-rtl eco-bench
 
 .PHONY: eco-link_partition
 
+# the late change at the top: the frozen top's routed database, timed and if
+# need be repaired on the changed partition's views, then filled and streamed
+# with the changed partition's GDS
+ECO_PARTITION = $(ECO_OUT)
+TOP_ECO = $(BUILD)/shuffle_top_eco
+ECO_VIEWS = $(addprefix $(ECO_PARTITION)/views/link_partition,.lef _ss.lib _tt.lib _ff.lib)
+
+eco-shuffle_top: $(TOP_ECO)/final.gds
+	sed -e 's|"rtl/|"$(ECO_RTL)/|' -e 's|"tb/|"$(ECO_TB)/|' designs/shuffle_top.json > $(TOP_ECO)/design.json
+	@cat $(TOP_ECO)/reports/frozen.summary.txt $(TOP_ECO)/reports/route.summary.txt
+
+# both levels, the partition first, since the top reads its views
+eco:
+	$(MAKE) --no-print-directory eco-link_partition
+	$(MAKE) --no-print-directory eco-shuffle_top
+
+$(TOP_ECO)/route.hash: $(BUILD)/shuffle_top/route.odb $(ECO_PARTITION)/views.done FORCE
+	@mkdir -p $(@D)
+	@$(HASH) $@ $(BUILD)/shuffle_top/route.def $(LIBRARY_FILES) flow/shuffle_top/late_change.tcl scripts/port_clocks.tcl \
+	    flow/shuffle_top/setup.tcl $(sort $(wildcard constraints/shuffle_top/*.sdc)) tools/tools.mk $(ECO_VIEWS)
+
+$(TOP_ECO)/route.odb: $(TOP_ECO)/route.hash
+	BLOCK=shuffle_top OUT=$(@D) FROZEN=$(BUILD)/shuffle_top PARTITION_VIEWS=$(ECO_PARTITION)/views \
+	    $(LAYOUT) flow/shuffle_top/late_change.tcl > $(@D)/route.log 2>&1 || { tail -20 $(@D)/route.log; exit 1; }
+
+$(TOP_ECO)/final.hash: $(TOP_ECO)/route.odb FORCE
+	@$(HASH) $@ $(<:.odb=.def) $(LIBRARY_FILES) flow/lib/finish.tcl flow/shuffle_top/setup.tcl \
+	    $(sort $(wildcard constraints/shuffle_top/*.sdc)) tools/tools.mk $(ECO_VIEWS)
+
+$(TOP_ECO)/final.odb: $(TOP_ECO)/final.hash
+	BLOCK=shuffle_top OUT=$(@D) PARTITION_VIEWS=$(ECO_PARTITION)/views \
+	    $(LAYOUT) flow/lib/finish.tcl > $(@D)/finish.log 2>&1 || { tail -20 $(@D)/finish.log; exit 1; }
+
+$(TOP_ECO)/final.gds: $(TOP_ECO)/final.odb $(ECO_PARTITION)/final.gds flow/shuffle_top/gds.py
+	{ cat $(@D)/final.stream.txt; echo "empty fake*"; } > $(@D)/final.stream_top.txt
+	$(PYTHON) flow/shuffle_top/gds.py --def $(@D)/final.def --files $(@D)/final.stream_top.txt \
+	    --block link_partition $(ECO_PARTITION)/views/link_partition.lef $(ECO_PARTITION)/final.gds \
+	    --out $@ > $(@D)/stream.log 2>&1 || { tail -20 $(@D)/stream.log; exit 1; }
+
+# flat timing of both levels after the late change
+ECO_FLAT_TIMING = $(foreach run,func_ss func_ff shift_ss shift_ff,$(TOP_ECO)/flat/$(run).summary.txt)
+
+flat-timing-shuffle_top_eco: $(ECO_FLAT_TIMING)
+	@for file in $^; do echo "== $$file"; cat $$file; done
+
+$(TOP_ECO)/flat/%.summary.txt: $(TOP_ECO)/final.odb $(ECO_PARTITION)/final.v $(ECO_PARTITION)/route.spef \
+		flow/shuffle_top/flat_timing.tcl
+	mkdir -p $(@D)
+	MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) OUT=$(@D) \
+	    TOP_NETLIST=$(TOP_ECO)/final.v TOP_SPEF=$(TOP_ECO)/route.spef \
+	    PARTITION_NETLIST=$(ECO_PARTITION)/final.v PARTITION_SPEF=$(ECO_PARTITION)/route.spef \
+	    $(STA) -no_splash -exit flow/shuffle_top/flat_timing.tcl > $(@D)/$*.log 2>&1 || { tail -20 $(@D)/$*.log; exit 1; }
+
+.PHONY: eco eco-shuffle_top flat-timing-shuffle_top_eco
+
 # floorplan and scan targets on the placed partition
 check-floorplan: $(BUILD)/link_partition/place.odb
 	$(PYTHON) scripts/check_floorplan.py --block link_partition --def $(BUILD)/link_partition/place.def
