@@ -215,3 +215,21 @@ the file named in its first column.
      - 0
      - 0
      - 47,836, 8,161
+   * - 13
+     - partition, clean checkout of commit acac2e8
+     - sign-off, PASS
+     - +62.0
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 37,210, 6,485
+   * - 13
+     - top, clean checkout of commit acac2e8
+     - sign-off, OPEN (goal)
+     - +107.7
+     - 0
+     - +4.6
+     - 0
+     - 0
+     - 47,836, 8,161
