@@ -356,15 +356,23 @@ $(BUILD)/shuffle_top/synth.hash: | $(BUILD)/link_partition/views.done
 SIGNOFF_FLAGS ?=
 SIGNOFF_CORES_link_partition ?= 8
 SIGNOFF_CORES_shuffle_top ?= 4
+SIGNOFF_CORES_link_partition_eco ?= 8
+SIGNOFF_CORES_shuffle_top_eco ?= 4
 
-# every step runs even when an earlier one fails, and the target fails at the end
-signoff: finish-link_partition views-link_partition finish-shuffle_top
+# every step runs even when an earlier one fails, and the target fails at the
+# end; a level that is not SIGNOFF PASS (OPEN exits 0) counts as failed
+SIGNOFF_LEVELS = link_partition shuffle_top link_partition_eco shuffle_top_eco
+
+# the late change is built on the signed-off databases of this same run
+signoff: finish-link_partition views-link_partition finish-shuffle_top eco
+	@mkdir -p $(BUILD)/signoff
 	@failed=""; \
-	signoff run signoff/link_partition.toml -j $(SIGNOFF_CORES_link_partition) $(SIGNOFF_FLAGS) \
-	    --out $(BUILD)/signoff/link_partition || failed="$$failed link_partition"; \
-	signoff run signoff/shuffle_top.toml -j $(SIGNOFF_CORES_shuffle_top) $(SIGNOFF_FLAGS) \
-	    --out $(BUILD)/signoff/shuffle_top || failed="$$failed shuffle_top"; \
-	for check in check-floorplan check-floorplan-top flat-timing-shuffle_top $(PROJECT_CHECKS); do \
+	$(foreach level,$(SIGNOFF_LEVELS),\
+	    signoff run signoff/$(level).toml -j $(SIGNOFF_CORES_$(level)) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(level) \
+	        | tee $(BUILD)/signoff/$(level).log; \
+	    tail -n 1 $(BUILD)/signoff/$(level).log | grep -q "^SIGNOFF PASS" || failed="$$failed $(level)";) \
+	for check in check-floorplan check-floorplan-top flat-timing-shuffle_top $(PROJECT_CHECKS) \
+	        check-eco flat-timing-shuffle_top_eco; do \
 	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \

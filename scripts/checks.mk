@@ -112,3 +112,20 @@ bench-local-path-catches:
 	    $(CHECKS_OUT)/bad_local_queue/local_queue.sv $(LOCAL_PATH_BENCH) --top tb_local_path \
 	    --runs tb/local_path/runs.txt --first-seed 1 --seeds 2 --jobs 4 --out $(CHECKS_OUT)/bad_local_path \
 	    --expect-failures tests/cases/bad_local_queue.expected
+
+# the own checks on the late change's layouts; its new flops are not on the
+# chains, so the chains of the signed-off partition are shifted through its netlist
+ECO_PARTITION_DIR = $(BUILD)/link_partition_eco
+ECO_TOP_DIR = $(BUILD)/shuffle_top_eco
+ECO_PARTITION_LEF = $(ECO_PARTITION_DIR)/views/link_partition.lef
+
+check-eco: $(ECO_PARTITION_DIR)/final.def $(ECO_TOP_DIR)/final.def
+	$(CHECK_LAYOUT) utilization --limit $(UTILIZATION_LIMIT) --channel-limit $(CHANNEL_LIMIT_UM) \
+	    --block $(ECO_PARTITION_DIR)/final.def --top $(ECO_TOP_DIR)/final.def --partition link_partition --lef $(ECO_PARTITION_LEF)
+	$(CHECK_LAYOUT) vt --limit $(SLVT_LIMIT) --level $(ECO_PARTITION_DIR)/final.def $(ECO_TOP_DIR)/final.def --lef $(ECO_PARTITION_LEF)
+	$(PYTHON) scripts/check_floorplan.py --block link_partition --def $(ECO_PARTITION_DIR)/final.def
+	$(PYTHON) scripts/check_floorplan.py --block shuffle_top --def $(ECO_TOP_DIR)/route.def --lef $(ECO_PARTITION_LEF)
+	$(SCAN_SHIFT) --top link_partition --clocks clk --netlist $(ECO_PARTITION_DIR)/final.v \
+	    --chains $(BUILD)/link_partition/reports/scan_chains.txt --out $(CHECKS_OUT)/scan_link_partition_eco
+
+.PHONY: check-eco
