@@ -260,14 +260,22 @@ not repeat the traffic of the RTL run of the same seed.
        read in the same phase, so only the other destination's phase may
        hold a flit back, and no lone flit may take more than 17 cycles
        (the phase and one cycle of slack) longer than the quickest on its
-       link. The first rounds after ``RUN`` at phase
-       lengths of 8 to 16 cycles with every queue backlogged, the phase
-       count changed each time, so that a round ends where the block does
-       not expect it and the next head is fetched late. One destination in
-       every phase of 8 cycles while each entry is written 100 times with
-       its own value and single flits arrive, so that some writes restart
-       the head fetch just before a phase starts. Then mixed with transit
-       and stalls.
+       link. Then rounds of three phases of 12 cycles with the same
+       destinations, the carried one at a budget of 3 and then of 2 or 1, the
+       other one at a budget of 3. The queues are filled under disabled entries
+       with 40 and 24 flits per link, so that two flits are held at every
+       carry-over and more wait behind them. The held flits cover the short
+       phase's budget, so it reads nothing more and hands its second flit
+       register to the next destination. The first flits of the carried phase
+       and of the next phase must then leave exactly 12 cycles apart, and at
+       least two such rounds must be seen on every link in a window of three.
+       The first rounds after ``RUN`` at phase lengths of 8 to 16 cycles with
+       every queue backlogged, the phase count changed each time, so that a
+       round ends where the block does not expect it and the next head is
+       fetched late. One destination in every phase of 8 cycles while each
+       entry is written 100 times with its own value and single flits arrive,
+       so that some writes restart the head fetch just before a phase starts.
+       Then mixed with transit and stalls.
      - D4, S3, budgets, carry-over, entry writes
    * - ``random``
      - A random node and torus (3 to 8 each way), random phase length and
@@ -597,18 +605,18 @@ mutant check.
      - local path unit bench, ``second_offer``: the next head is read again in
        every cycle, enqueues stall, and a flit staged two cycles before the
        change is offered a cycle late
-   * - bit 1 of ``held_at_carry`` stuck at 1 where the fetch budget's zero
-       flag is loaded at a carry-over (``local_queue``)
-     - ``phase_heads``: lone flits after a carry-over into a phase of budget
-       1 or 2. With no flit held at the change, the flag is taken as if two
-       were held and is set, so a flit that arrives in that phase is not
-       read until its destination's next phase and waits a phase longer than
-       the bound. With one flit held, the flag comes from the table's
-       undefined fourth entry, which can only refill the head register past
-       the budget or stop reads that the budget allows. In a four-state run
-       that entry is unknown and reaches ``tx_valid`` in the consecutive
-       phases of ``phase_heads``, but sign-off's two-state run does not see
-       it.
+   * - bit 1 of the select stuck at 1 where the fetch budget's zero flag is
+       loaded at a carry-over (``local_queue``)
+     - ``phase_heads``: carry-over of two held flits. Synthesis builds the
+       select as the inverse of ``held_at_carry``, so the mutant reads entry
+       0 for two held flits (and entry 1 for three, which never occur). With
+       two flits held at the change the flag then follows a budget of 0 and
+       stays clear under a new budget of 1 or 2. The phase reads past its
+       budget and keeps its second flit register, the next destination gets
+       no next head, and its first flit leaves 13 cycles after the carried
+       phase's first flit instead of 12. The lone-flit case of
+       ``phase_heads`` checks the other reading, in which the index itself
+       has bit 1 forced, and does not catch this mutant.
    * - ``load_count != 1`` stuck at 1 (``local_queue``)
      - not observable: after a queue of one flit is loaded nothing is left
        to read, and the next enqueue to it sets the read pointer before any
