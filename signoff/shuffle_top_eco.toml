@@ -101,6 +101,8 @@ name = "link_partition"
 lef = "$build/link_partition_eco/views/link_partition.lef"
 gds = "$build/link_partition_eco/final.gds"
 lib = { slow = "$build/link_partition_eco/views/link_partition_ss.lib", fast = "$build/link_partition_eco/views/link_partition_ff.lib", typical = "$build/link_partition_eco/views/link_partition_tt.lib" }
+# the changed partition's own sign-off, which the levels check reads
+report = "$build/signoff/link_partition_eco/report.json"
 
 [[macro]]
 name = "fakeregfile_64x64"
