@@ -376,7 +376,8 @@ Risks
 -----
 
 The partition is signed off (SIGNOFF PASS) and the top is open on the
-workload goal alone (SIGNOFF OPEN), on the layouts of ``runs/12-reclose.rst``.
+workload goal alone (SIGNOFF OPEN), on the layouts of
+``runs/13-clean-signoff.rst``.
 The points below are open or rest on a thin margin.
 
 .. list-table::
@@ -394,20 +395,19 @@ The points below are open or rest on a thin margin.
        to 3.66 after 16 rounds), which has not been measured again.
      - ``signoff/pending``, run records 08 and 11
    * - equivalence of the placed partition
-     - The flow's equivalence of the placed netlist to the RTL ended
-       undecided after the local path change. It passes once the RTL's x at
-       the unused fourth index of the local queue's fetch budget table is
-       read as a free choice, and ``make prove-local-queue-held`` proves
-       that index is never formed. The sign-off's own equivalence check
-       passes.
-     - ``signoff/pending``, run record 12, ``tools/README.rst``
+     - The flow's equivalence of the placed netlist to the RTL passes only
+       with an undefined value of the RTL read as a free choice, at the
+       unused fourth index of the local queue's fetch budget table.
+       ``make prove-local-queue-held`` proves that index is never formed, on
+       the local queue alone with its inputs free.
+     - run record 13, ``tools/README.rst``
    * - hold at FF
-     - Flat hold is +6.8 ps, on a host input through its buffer and a mux
-       into ``u_host_ingress.head_data``, wholly in the top. The top alone
-       reads +4.6 ps against the partition's timing model. The chip must
-       keep the host inputs' minimum delay at 0 or more from the mean clock
-       arrival.
-     - run record 12
+     - Flat hold is +6.8 ps (+5.8 ps after the late change), on a host input
+       through its buffer and a mux into ``u_host_ingress.head_data``, wholly
+       in the top. The top alone reads +4.6 ps against the partition's timing
+       model. The chip must keep the host inputs' minimum delay at 0 or more
+       from the mean clock arrival.
+     - run records 13 and 14
    * - SRAM models
      - The SRAMs have Liberty at one typical corner (timed with 10%
        derates) and no layout, so drc and lvs stop at their outlines, and
@@ -415,19 +415,26 @@ The points below are open or rest on a thin margin.
        smaller macro.
      - :doc:`spec` (Power)
    * - drc sample
-     - The drc deck runs on a sample of windows (222 of 1,107 at the top).
-       The partition passed on two more draws, which together cover 44% of
-       its windows. The top's other draws have not been run.
-     - run record 12
+     - The drc deck runs on a sample of windows (222 of 1,107 at the top, 45
+       of 221 in the partition). Three draws at each level were clean and
+       cover 349 and 97 distinct windows, so about two thirds of the top's
+       windows and half of the partition's have never been checked.
+     - run record 13
    * - late change
-     - The aged-head preemption (review case S5) is not in the layouts. Its
-       ECO changes the partition, so both levels must be closed and handed
-       off again (``make handoff-shuffle_top_eco``).
-     - :doc:`spec` (Late change)
-   * - mutant survivor 110
-     - The top's one surviving control mutant, in the partition's fetch
-       budget, has not been analysed.
-     - run record 12
+     - The aged-head preemption (review case S5) is built as an ECO on the
+       signed-off databases (``make eco``). Its 34 new flops sit on spare
+       flops that are not on the scan chains, so scan does not reach them,
+       and the change copied about 1,300 cells, far more than the 100 gates
+       estimated, most of them in the 256-bit admission mux. The bench does not yet
+       catch the turn landing's aged-head flag held at 1 on one link.
+     - run record 14
+   * - mutant survivors
+     - The top's last survivor (110, the fetch budget's zero flag at a
+       carry-over) is caught by a case added after the clean run. Seven
+       survivors remain at the partition's own level, four of them caught
+       only by the local path unit bench, which the sign-off's mutant check
+       does not run.
+     - :doc:`verification`, run record 13
    * - merged top GDS
      - The merge writes time stamps, so the sha256 of the top's GDS changes
        with every rebuild of the same layout. Compare it by its layout, not

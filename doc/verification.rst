@@ -554,9 +554,9 @@ Sign-off draws mutants of the RTL and runs every test of the top-level bench
 against them. The mutants that survived an earlier version of the testbench
 are caught as follows, change nothing that the interface defines, or need more
 traffic than a simulation can run. Four survivors of the local path change
-alter only when a flit is offered, which the top-level bench does not time;
-the local path unit bench catches them, and its runs are outside the sign-off's
-mutant check.
+alter only when a flit is offered, which the top-level bench times in one
+case alone (the first flit of a phase after a carry-over); the local path unit
+bench catches them, and its runs are outside the sign-off's mutant check.
 
 .. list-table::
    :header-rows: 1

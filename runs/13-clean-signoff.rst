@@ -186,9 +186,21 @@ uniform draws would (about 540 expected).
 Nothing was found beyond what the stock rules explain, so the M4.W.3 break of
 run record 09 has no sibling in the windows drawn.
 
-Not run
--------
+Survivor 110
+------------
 
-The clean run took the bench of commit acac2e8. The bench case that later
-catches survivor 110 (commit 48ddbf7) was run alone on the RTL and on the
-mutant, not in this whole run.
+The top's one surviving mutant, 110, takes the fetch budget's zero flag at a
+carry-over from the wrong entry of the table. Synthesis builds that select
+inverted, so the mutant reads the entry for no flits held where two are held:
+under a new budget of 1 or 2 the flag stays clear, the queue fetches beyond
+its budget into the second head register, the next destination's first flit
+is not prefetched, and the next phase's first local flit leaves a cycle late.
+Two bench cases were added after this run. The first (commit 48ddbf7, lone
+flits after a carry-over) was written for the uninverted reading and does not
+catch 110. The second (commit 8967837) fills the queues so that two flits are
+held at every carry-over, and checks that the next phase's first flit leaves
+in the phase's first cycle. With it the top's mutant check catches 110 and
+leaves no survivor: in a scratch run on that bench 50 mutants were caught and
+4 proved equivalent, and the ``make ci`` run on a clean clone of commit
+8967837 passed its 9 steps, the top's mutant check with no survivor note. The
+clean run above took the earlier bench.

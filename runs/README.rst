@@ -233,3 +233,21 @@ the file named in its first column.
      - 0
      - 0
      - 47,836, 8,161
+   * - 14
+     - partition, late change on record 13's database
+     - sign-off, PASS
+     - +59.9
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 37,398, 6,506
+   * - 14
+     - top, late change, views of the changed partition
+     - sign-off, OPEN (goal)
+     - +107.7
+     - 0
+     - +4.6
+     - 0
+     - 0
+     - 47,836, 8,161

@@ -18,6 +18,25 @@ link_partition,setup_slack_ns,0.062014
 link_partition,synth_cells,28399
 link_partition,timed_endpoints,46328
 link_partition,wire_length_um,417054
+link_partition_eco,bench_cycles,13151
+link_partition_eco,bench_eject_latency_cycles,7
+link_partition_eco,bench_flits_per_cycle,3.817
+link_partition_eco,bench_host_flits_per_cycle,0.904
+link_partition_eco,bench_transit_latency_cycles,9
+link_partition_eco,bench_window_end_ns,12575
+link_partition_eco,bench_window_start_ns,10167
+link_partition_eco,cell_area_um2,6505.76
+link_partition_eco,core_area_um2,20126.3
+link_partition_eco,die_area_um2,20750.8
+link_partition_eco,excepted_endpoints,0
+link_partition_eco,exceptions,2
+link_partition_eco,hold_slack_ns,0.00984
+link_partition_eco,period_ns,1.176
+link_partition_eco,power_mw,53.3925
+link_partition_eco,setup_slack_ns,0.059857
+link_partition_eco,synth_cells,28540
+link_partition_eco,timed_endpoints,46396
+link_partition_eco,wire_length_um,427832
 shuffle_top,bench_cycles,13772
 shuffle_top,bench_eject_latency_cycles,7
 shuffle_top,bench_flits_per_cycle,3.819
@@ -38,3 +57,23 @@ shuffle_top,setup_slack_ns,0.107683
 shuffle_top,synth_cells,29138
 shuffle_top,timed_endpoints,64924
 shuffle_top,wire_length_um,732687
+shuffle_top_eco,bench_cycles,13772
+shuffle_top_eco,bench_eject_latency_cycles,7
+shuffle_top_eco,bench_flits_per_cycle,3.822
+shuffle_top_eco,bench_host_flits_per_cycle,0.931
+shuffle_top_eco,bench_transit_latency_cycles,9
+shuffle_top_eco,bench_window_end_ns,12575
+shuffle_top_eco,bench_window_start_ns,10167
+shuffle_top_eco,cell_area_um2,8160.99
+shuffle_top_eco,core_area_um2,108418
+shuffle_top_eco,die_area_um2,109877
+shuffle_top_eco,excepted_endpoints,344
+shuffle_top_eco,exceptions,17
+shuffle_top_eco,hold_slack_ns,0.004644
+shuffle_top_eco,max_delays_ns,11.176
+shuffle_top_eco,period_ns,1.176
+shuffle_top_eco,power_mw,222.092
+shuffle_top_eco,setup_slack_ns,0.107683
+shuffle_top_eco,synth_cells,29138
+shuffle_top_eco,timed_endpoints,64924
+shuffle_top_eco,wire_length_um,732687
