@@ -208,9 +208,7 @@ Equivalence in CI
 
 A CI run from a clean clone of commit 6e0eb63 passed 6 of its 7 steps and
 failed in the flow step: equivalence of the partition's placed netlist to the
-RTL ended undecided::
-
-    Verdict: INCONCLUSIVE (exit 2): no-proof no relation between the registers was found
+RTL ended undecided, with no relation found between the registers.
 
 The sign-off's own equivalence check passed on the same design (6 of 6), and
 the gate-level runs passed 24 of 24 at both levels. A reset named in the

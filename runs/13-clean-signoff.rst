@@ -21,8 +21,8 @@ from a table of three entries, indexed by a two-bit count of the flits held
     fetch_budget_kept = entry_fetch_budget[held_at_carry];
     fetch_budget_zero_kept = entry_fetch_zero[held_at_carry];
 
-The RTL gives x at index 3, and synthesis fills it as it likes. With
-``golden_x: free`` the job could not relate the netlist's register to an RTL
+The RTL gives x at index 3, and synthesis fills it as it likes. With that
+x left free the job could not relate the netlist's register to an RTL
 register that may take any value there. Two changes were tried on the
 synthesized netlist, each alone:
 
@@ -32,18 +32,18 @@ synthesized netlist, each alone:
    * - Job
      - Netlist
      - Verdict
-   * - as committed (``golden_x: free``)
+   * - as committed (an x of the RTL left free)
      - synthesized, 28,408 cells
-     - INCONCLUSIVE (exit 2), about 6 minutes
-   * - ``golden_x: dont_care``
+     - undecided (no answer), about 6 minutes
+   * - an x of the RTL read as a value chosen to serve
      - synthesized, 28,408 cells
-     - EQUIVALENT (exit 0), about 1 minute
-   * - ``golden_x: free``, on a scratch RTL copy whose index 3 repeats entry 2
+     - proved equal, about 1 minute
+   * - x left free, on a scratch RTL copy whose index 3 repeats entry 2
      - synthesized from that copy, 28,552 cells
-     - EQUIVALENT (exit 0), about 1 minute
-   * - ``golden_x: dont_care``
+     - proved equal, about 1 minute
+   * - an x of the RTL read as a value chosen to serve
      - placed, as ``make equiv-link_partition`` runs it
-     - EQUIVALENT (exit 0)
+     - proved equal
 
 The job now reads an x of the RTL as a value that may be chosen to serve,
 which is how the sign-off's own rtl check reads it, and the RTL and layouts
