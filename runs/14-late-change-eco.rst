@@ -131,6 +131,13 @@ The ECO's own goals are its cell counts, bounded about 10% above this
 patch: at most 1,500 cells added, 1,300 removed, 20 resized, 4 moved and
 7,000 nets rerouted.
 
+.. image:: link_partition_eco.png
+   :width: 500
+
+The picture of the changed partition's routed layout is drawn by
+``flow/lib/picture.tcl`` from ``build/link_partition_eco/final.def``, with
+``PICTURE_WIDTH=800``.
+
 Top
 ---
 

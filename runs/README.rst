@@ -233,6 +233,15 @@ the file named in its first column.
      - 0
      - 0
      - 47,836, 8,161
+   * - 13
+     - both levels, drc seeds 2 and 3
+     - drc
+     -
+     -
+     -
+     -
+     - 0
+     - 97 of 221 and 349 of 1,107 windows
    * - 14
      - partition, late change on record 13's database
      - sign-off, PASS
