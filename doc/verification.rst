@@ -487,13 +487,15 @@ one in every slot.
        straight flits are young.
      - a local flit of the current phase is among the first 4 exits
    * - ``phase_heads``
-     - Straight flits into ``xp`` and turning flits into ``yp``, one of each
-       every 9 cycles in phases of 8 cycles, so that they arrive at every
-       offset of the phase and each is alone in its landing.
+     - Straight flits into ``xp`` and ``xm`` and turning flits into ``yp``
+       and ``ym``, one into each link every 9 cycles in phases of 8 cycles,
+       so that they arrive at every offset of the phase and each is alone in
+       its landing. Then straight flits into ``yp`` and ``ym`` in the same
+       way.
      - each flit shows at the offset of the phase that its own landing write
        gives, the waits falling by one a step from ``2 x PHASE_LEN + 9`` to
-       ``PHASE_LEN + 10`` (one more for turns), and both landings at the same
-       offset
+       ``PHASE_LEN + 10`` (one more for turns), and every landing of a sweep
+       at the same offset
    * - ``core_reset``
      - ``xp`` held for 120 cycles before the reset of 48 cycles, so that the
        reset finds its landing full of aged flits, which are lost with it.
@@ -516,6 +518,13 @@ keeps running because ``RUN`` stays set. The flits keep their place
 most one phase start, so the order in ``neighbour`` also shows that the ages
 were kept. A core reset empties the landing buffers, so only flits written
 after it are judged.
+
+The sweep of ``phase_heads`` covers both landings of all four partitions,
+since a fault in one instance's landing shows only on its own link. With
+``xp`` and ``yp`` alone it missed the top's mutant 101 of the late change,
+which holds the aged-head flag of ``u_link_ym``'s turn landing at 1. The
+wider sweep made the ``phase_heads`` run of seed 11 about 850 cycles longer
+(from 60 to 61 us of simulated time).
 
 The new cases add about 4,000 cycles to the twelve runs, about 1% of their
 390,000, and between 700 and 1,250 to each of the four runs.

@@ -106,7 +106,7 @@ index b5fa07b..7033f36 100644
 +
  endpackage
 diff --git a/tb/tb_shuffle_top.sv b/tb/tb_shuffle_top.sv
-index 8497631..530e06f 100644
+index 00d34e3..5c71b2b 100644
 --- a/tb/tb_shuffle_top.sv
 +++ b/tb/tb_shuffle_top.sv
 @@ -67,6 +67,9 @@ module tb_shuffle_top;
@@ -119,7 +119,7 @@ index 8497631..530e06f 100644
    shuffle_top dut (
      .clk              (clk),
      .rst_n            (rst_n),
-@@ -1046,6 +1049,158 @@ module tb_shuffle_top;
+@@ -1058,6 +1061,158 @@ module tb_shuffle_top;
      endcase
    endtask
  
@@ -278,7 +278,7 @@ index 8497631..530e06f 100644
    // core_reset run: rst_n alone in mid-traffic, an access right after, and a long reset with accesses inside
    task automatic test_core_reset();
      node_t node;
-@@ -1059,6 +1214,12 @@ module tb_shuffle_top;
+@@ -1071,6 +1226,12 @@ module tb_shuffle_top;
      random_traffic(20, 2);
      wait_cycles(1500 + $urandom_range(200));
  
@@ -291,7 +291,7 @@ index 8497631..530e06f 100644
      // minimum length, then a core write in the first pclk cycle after the release
      core_reset_pulse(48);
      @(negedge pclk);
-@@ -1077,6 +1238,19 @@ module tb_shuffle_top;
+@@ -1089,6 +1250,19 @@ module tb_shuffle_top;
      expect_reg(ADDR_NODE, 0);
      expect_reg(ADDR_STATUS, 32'h0000_00F0, 32'hFF);
      for (int k = 0; k < 4; k++) expect_reg(addr_phase_entry(k, 0), 0);
@@ -311,7 +311,7 @@ index 8497631..530e06f 100644
      cover_tables(node, 8, 2);
      bring_up(node);
      random_traffic(20, 2, 2);
-@@ -1325,6 +1499,69 @@ module tb_shuffle_top;
+@@ -1337,6 +1511,69 @@ module tb_shuffle_top;
          fail($sformatf("a waiting local flit of the current phase left after %0d transit flits", first_local));
      end
  
@@ -381,7 +381,7 @@ index 8497631..530e06f 100644
      // one-cycle tx_ready drops on every link
      set_run(1'b0);
      wait_links(1'b0);
-@@ -1450,6 +1687,36 @@ module tb_shuffle_top;
+@@ -1462,6 +1699,36 @@ module tb_shuffle_top;
      drain();
      check_settled();
  
@@ -418,18 +418,30 @@ index 8497631..530e06f 100644
      // a short outage of every neighbour with every transmit buffer full; the waiting flits are paid again
      random_traffic(0, 0);
      u_peer_xp.ready_mode = READY_HELD;
-@@ -1858,6 +2125,15 @@ module tb_shuffle_top;
+@@ -1962,6 +2229,27 @@ module tb_shuffle_top;
        end
      join
      drain(4000);
 +
-+    // landing ages across phase starts, with a straight flit into xp and a turning flit into yp at every
-+    // offset of the phase while each link has a local flit for every slot
-+    aged_tables(node, '{LINK_XP, LINK_YP}, PHASE_LEN_MIN);
-+    local_backlog(node, '{LINK_XP, LINK_YP}, 150);
-+    age_sweep(node, '{LINK_XP, LINK_YP}, '{LINK_XM, LINK_XP});
-+    if (check_age_sweep(LINK_XP, LINK_XM) != check_age_sweep(LINK_YP, LINK_XP))
-+      fail("aged straight and turning heads left at different offsets of the phase");
++    // landing ages across phase starts, with a straight flit into each X link and a turning flit into each
++    // Y link at every offset of the phase while each link has a local flit for every slot
++    aged_tables(node, '{LINK_XP, LINK_XM, LINK_YP, LINK_YM}, PHASE_LEN_MIN);
++    local_backlog(node, '{LINK_XP, LINK_XM, LINK_YP, LINK_YM}, 150);
++    age_sweep(node, '{LINK_XP, LINK_XM, LINK_YP, LINK_YM}, '{LINK_XM, LINK_XP, LINK_XP, LINK_XM});
++    begin
++      int residue;
++      residue = check_age_sweep(LINK_XP, LINK_XM);
++      if (check_age_sweep(LINK_XM, LINK_XP) != residue || check_age_sweep(LINK_YP, LINK_XP) != residue
++          || check_age_sweep(LINK_YM, LINK_XM) != residue)
++        fail("aged straight and turning heads left at different offsets of the phase");
++    end
++    drain(2000);
++
++    // the same with a straight flit into each Y link
++    local_backlog(node, '{LINK_YP, LINK_YM}, 150);
++    age_sweep(node, '{LINK_YP, LINK_YM}, '{LINK_YM, LINK_YP});
++    if (check_age_sweep(LINK_YP, LINK_YM) != check_age_sweep(LINK_YM, LINK_YP))
++      fail("aged straight heads of the two Y links left at different offsets of the phase");
 +    drain(2000);
      set_run(1'b0);
      wait_links(1'b0);
