@@ -204,7 +204,11 @@ eco-link_partition: eco-rtl eco-bench
 	$(call layout_view,link_partition,ff,final,$(ECO_OUT))
 	@cat $(ECO_OUT)/reports/eco.summary.txt
 
-.PHONY: eco-link_partition
+# the frozen table's except list, written from the change's cell report
+eco-frozen-except:
+	$(PYTHON) scripts/eco_frozen_except.py --cells $(ECO_OUT)/reports/eco_cells.txt --config signoff/link_partition_eco.toml
+
+.PHONY: eco-link_partition eco-frozen-except
 
 # the late change at the top: the frozen top's routed database, timed and if
 # need be repaired on the changed partition's views, then filled and streamed

@@ -113,8 +113,8 @@ bench-local-path-catches:
 	    --runs tb/local_path/runs.txt --first-seed 1 --seeds 2 --jobs 4 --out $(CHECKS_OUT)/bad_local_path \
 	    --expect-failures tests/cases/bad_local_queue.expected
 
-# the own checks on the late change's layouts; its new flops are not on the
-# chains, so the chains of the signed-off partition are shifted through its netlist
+# the own checks on the late change's layouts. Its new flops join one chain of
+# the partition, whose stitching report the change writes.
 ECO_PARTITION_DIR = $(BUILD)/link_partition_eco
 ECO_TOP_DIR = $(BUILD)/shuffle_top_eco
 ECO_PARTITION_LEF = $(ECO_PARTITION_DIR)/views/link_partition.lef
@@ -126,6 +126,10 @@ check-eco: $(ECO_PARTITION_DIR)/final.def $(ECO_TOP_DIR)/final.def
 	$(PYTHON) scripts/check_floorplan.py --block link_partition --def $(ECO_PARTITION_DIR)/final.def
 	$(PYTHON) scripts/check_floorplan.py --block shuffle_top --def $(ECO_TOP_DIR)/route.def --lef $(ECO_PARTITION_LEF)
 	$(SCAN_SHIFT) --top link_partition --clocks clk --netlist $(ECO_PARTITION_DIR)/final.v \
-	    --chains $(BUILD)/link_partition/reports/scan_chains.txt --out $(CHECKS_OUT)/scan_link_partition_eco
+	    --chains $(ECO_PARTITION_DIR)/reports/scan_chains.txt --out $(CHECKS_OUT)/scan_link_partition_eco
+	$(SCAN_SHIFT) --top shuffle_top --clocks clk pclk \
+	    --netlist $(ECO_TOP_DIR)/final.v $(ECO_PARTITION_DIR)/final.v \
+	    --chains $(ECO_PARTITION_DIR)/reports/scan_chains.txt:4 $(BUILD)/shuffle_top/reports/scan_chains.txt \
+	    --out $(CHECKS_OUT)/scan_shuffle_top_eco
 
 .PHONY: check-eco

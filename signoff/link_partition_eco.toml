@@ -96,11 +96,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched into chains after synthesis"
 
-# the removed and moved cells of the change, as its reports/eco_cells.txt lists them
+# the removed and moved cells of the change, as its reports/eco_cells.txt lists
+# them; make eco-frozen-except writes the list from that report
 [frozen]
 start = "$build/link_partition/final.def"
 keep = ["outline", "pins", "pin_order", "ports", "placement", "clock_tree"]
-reason = "The late change goes in on the signed-off partition, whose outline, pins and placement the top relies on. The cells let off are the gates and buffers of the old cones, which drive nothing after the change and are removed, and four cells (_44097_, _44100_, input3501, load_slew4578) that the timing repair moved by a site or two beside cells it resized."
+reason = "The late change goes in on the signed-off partition, whose outline, pins and placement the top relies on. The cells let off are the gates and buffers of the old cones, which drive nothing after the change and are removed, the tie cells of spare flops that are all in use, and three cells (_44097_, _44100_, load_slew4578) that the timing repair moved by a site or two beside cells it resized."
 except = [
     "_29515_", "_29516_", "_29517_", "_29542_", "_29543_", "_29550_", "_29551_", "_30427_",
     "_30428_", "_30751_", "_30752_", "_30753_", "_30755_", "_30757_", "_30759_", "_30761_",
@@ -242,14 +243,14 @@ except = [
     "_44524_", "_44525_", "_44526_", "_44527_", "_44528_", "_44529_", "_44531_", "_44532_",
     "_44533_", "_44534_", "_44537_", "_44538_", "_44542_", "_44543_", "_44544_", "_44545_",
     "_44546_", "_44552_", "_44700_", "_44730_", "_44733_", "_44734_", "_44735_", "_44750_",
-    "_45709_", "input3501", "load_slew4578", "rebuffer1708", "rebuffer1710", "rebuffer1711", "rebuffer1712", "rebuffer1714",
-    "rebuffer1715", "rebuffer1716", "rebuffer1718", "rebuffer1720", "rebuffer1721", "rebuffer1722", "rebuffer1725", "rebuffer1726",
-    "rebuffer1727", "rebuffer1728", "rebuffer1729", "rebuffer1730", "rebuffer1734", "rebuffer1735", "rebuffer1736", "rebuffer1737",
-    "rebuffer1738", "rebuffer1739", "rebuffer1740", "rebuffer1741", "rebuffer1742", "rebuffer1743", "rebuffer1744", "rebuffer1745",
-    "rebuffer1747", "rebuffer1748", "rebuffer1749", "rebuffer1750", "rebuffer1754", "rebuffer1890", "rebuffer2099", "rebuffer2100",
-    "rebuffer2133", "rebuffer2134", "rebuffer2135", "rebuffer2218", "rebuffer2219", "rebuffer2551", "rebuffer508", "rebuffer511",
-    "rebuffer5490", "rebuffer5503", "remap5539", "remap5540", "remap5551", "remap5571", "remap5584", "remap5585",
-    "remap5586", "remap5590",
+    "_45709_", "load_slew4578", "rebuffer1708", "rebuffer1710", "rebuffer1711", "rebuffer1712", "rebuffer1714", "rebuffer1715",
+    "rebuffer1716", "rebuffer1718", "rebuffer1720", "rebuffer1721", "rebuffer1722", "rebuffer1725", "rebuffer1726", "rebuffer1727",
+    "rebuffer1728", "rebuffer1729", "rebuffer1730", "rebuffer1734", "rebuffer1735", "rebuffer1736", "rebuffer1737", "rebuffer1738",
+    "rebuffer1739", "rebuffer1740", "rebuffer1741", "rebuffer1742", "rebuffer1743", "rebuffer1744", "rebuffer1745", "rebuffer1747",
+    "rebuffer1748", "rebuffer1749", "rebuffer1750", "rebuffer1754", "rebuffer1890", "rebuffer2099", "rebuffer2100", "rebuffer2133",
+    "rebuffer2134", "rebuffer2135", "rebuffer2218", "rebuffer2219", "rebuffer2551", "rebuffer508", "rebuffer511", "rebuffer5490",
+    "rebuffer5503", "remap5539", "remap5540", "remap5551", "remap5571", "remap5584", "remap5585", "remap5586",
+    "remap5590", "spare_tie_0", "spare_tie_2", "spare_tie_4",
 ]
 
 # the size of the change, bounded about a tenth above this patch so that a

@@ -191,6 +191,214 @@ while {[llength $queue]} {
 }
 puts "eco: [llength $removed] cells of the old cones removed"
 
+# the new flops join the chains at the links nearest them, shared out so that
+# the chains stay balanced and the partition stays fully scanned
+proc distance {inst x y} {
+    lassign [$inst getLocation] inst_x inst_y
+    expr {abs($inst_x - $x) + abs($inst_y - $y)}
+}
+
+proc is_spare {inst} {
+    string match spare_* [$inst getName]
+}
+
+proc scan_driver {pin} {
+    foreach other [[$pin getNet] getITerms] {
+        if {[$other isOutputSignal]} {
+            return [$other getInst]
+        }
+    }
+    return ""
+}
+
+# the input that a cell on the scan path passes on: a flop's scan input, or
+# the one input of a buffer
+proc scan_input {inst} {
+    set pin [$inst findITerm SI]
+    if {$pin ne "NULL"} {
+        return $pin
+    }
+    set inputs {}
+    foreach other [$inst getITerms] {
+        if {[$other isInputSignal] && [$other getNet] ne "NULL"} {
+            lappend inputs $other
+        }
+    }
+    if {[llength $inputs] != 1} {
+        error "eco: the scan path passes [$inst getName], which has [llength $inputs] inputs"
+    }
+    return [lindex $inputs 0]
+}
+
+# back along the scan path to the chain's scan input, remembering every cell passed
+set chain_of [dict create]
+proc chain_index {inst} {
+    set path {}
+    set index ""
+    while {$index eq ""} {
+        set name [$inst getName]
+        if {[dict exists $::chain_of $name]} {
+            set index [dict get $::chain_of $name]
+            break
+        }
+        lappend path $name
+        if {[llength $path] > 100000} {
+            error "eco: the scan path of $name does not end"
+        }
+        set pin [scan_input $inst]
+        foreach port [[$pin getNet] getBTerms] {
+            if {[$port getIoType] ne "INPUT"} {
+                continue
+            }
+            if {![regexp [format {^%s\[([0-9]+)\]$} $::scan_in_port] [$port getName] -> index]} {
+                error "eco: the scan path of $name reaches port [$port getName]"
+            }
+        }
+        if {$index eq ""} {
+            set inst [scan_driver $pin]
+            if {$inst eq ""} {
+                error "eco: the scan path of [lindex $path end] has an undriven net"
+            }
+        }
+    }
+    foreach name $path {
+        dict set ::chain_of $name $index
+    }
+    return $index
+}
+
+set new_flops [lmap {spare register} $spares_used { $block findInst $spare }]
+set chain_x [expr {[tcl::mathop::+ {*}[lmap inst $new_flops { lindex [$inst getLocation] 0 }]] / [llength $new_flops]}]
+set chain_y [expr {[tcl::mathop::+ {*}[lmap inst $new_flops { lindex [$inst getLocation] 1 }]] / [llength $new_flops]}]
+
+# on each chain, the link between two flops nearest the new flops, one
+# driving the other's scan input directly
+set links [dict create]
+foreach inst [$block getInsts] {
+    if {![string match SDF* [[$inst getMaster] getName]] || [is_spare $inst]} {
+        continue
+    }
+    set previous [scan_driver [$inst findITerm SI]]
+    if {$previous eq "" || [$previous findITerm SI] eq "NULL" || [is_spare $previous]} {
+        continue
+    }
+    set chain [chain_index $inst]
+    set cost [expr {[distance $inst $chain_x $chain_y] + [distance $previous $chain_x $chain_y]}]
+    if {![dict exists $links $chain] || $cost < [lindex [dict get $links $chain] 0]} {
+        dict set links $chain [list $cost $previous $inst]
+    }
+}
+
+# the stitching report of the frozen partition gives each chain's length
+set source [open $frozen_dir/reports/scan_chains.txt]
+set report_lines [split [string trimright [read $source] \n] \n]
+close $source
+set lengths [dict create]
+foreach line $report_lines {
+    if {![regexp {^chain (\d+) clock (\S+) flops (\d+) wire_um (\d+)$} $line -> chain clock flops wire]} {
+        error "eco: unreadable line '$line' in $frozen_dir/reports/scan_chains.txt"
+    }
+    if {![dict exists $links $chain]} {
+        error "eco: chain $chain has no link between two flops"
+    }
+    dict set lengths $chain $flops
+}
+
+# each new flop to the shortest chain, then the flops to chains nearest first
+set quota [dict create]
+foreach inst $new_flops {
+    set shortest ""
+    foreach chain [lsort -integer [dict keys $lengths]] {
+        if {$shortest eq "" || [dict get $lengths $chain] < [dict get $lengths $shortest]} {
+            set shortest $chain
+        }
+    }
+    dict incr lengths $shortest
+    dict incr quota $shortest
+}
+set pairs {}
+foreach inst $new_flops {
+    dict for {chain link} $links {
+        if {[dict exists $quota $chain]} {
+            lassign $link cost from to
+            lassign [$from getLocation] from_x from_y
+            lappend pairs [list [distance $inst $from_x $from_y] $chain $inst]
+        }
+    }
+}
+set members [dict create]
+set placed [dict create]
+foreach pair [lsort -integer -index 0 $pairs] {
+    lassign $pair cost chain inst
+    if {[dict exists $placed $inst] || [dict get $quota $chain] == 0} {
+        continue
+    }
+    dict lappend members $chain $inst
+    dict incr quota $chain -1
+    dict set placed $inst 1
+}
+
+# along each chain, the nearest flop next from the link's first flop
+set added_length [dict create]
+dict for {chain flops} $members {
+    lassign [dict get $links $chain] cost link_from link_to
+    lassign [$link_from getLocation] last_x last_y
+    set length [expr {-[distance $link_to $last_x $last_y]}]
+    set order {}
+    while {[llength $flops]} {
+        set nearest [lindex $flops 0]
+        foreach inst $flops {
+            if {[distance $inst $last_x $last_y] < [distance $nearest $last_x $last_y]} {
+                set nearest $inst
+            }
+        }
+        incr length [distance $nearest $last_x $last_y]
+        lassign [$nearest getLocation] last_x last_y
+        lappend order $nearest
+        set flops [lsearch -all -inline -not -exact $flops $nearest]
+    }
+    incr length [distance $link_to $last_x $last_y]
+    dict set added_length $chain $length
+
+    set enable [[$link_to findITerm SE] getNet]
+    set previous [[$link_to findITerm SI] getNet]
+    foreach inst $order {
+        move_pin [$inst findITerm SE] $enable
+        move_pin [$inst findITerm SI] $previous
+        set previous [output_net $inst]
+    }
+    move_pin [$link_to findITerm SI] $previous
+    puts "eco: [llength $order] new flops on chain $chain between [$link_from getName] and [$link_to getName]"
+}
+
+# tie cells whose spares are all in use
+foreach inst [$block getInsts] {
+    if {[string match spare_tie_* [$inst getName]]} {
+        set net [[$inst findITerm L] getNet]
+        if {[llength [$net getITerms]] == 1} {
+            lappend removed [$inst getName]
+            $inst setDoNotTouch 0
+            odb::dbInst_destroy $inst
+            dict unset touched [$net getName]
+            odb::dbNet_destroy $net
+        }
+    }
+}
+
+# the stitching report of this stage
+set unit [$block getDbUnitsPerMicron]
+set report [open $flow_out/reports/scan_chains.txt w]
+foreach line $report_lines {
+    regexp {^chain (\d+) clock (\S+) flops (\d+) wire_um (\d+)$} $line -> chain clock flops wire
+    if {[dict exists $members $chain]} {
+        set line [format "chain %d clock %s flops %d wire_um %.0f" $chain $clock \
+            [expr {$flops + [llength [dict get $members $chain]]}] \
+            [expr {$wire + double([dict get $added_length $chain]) / $unit}]]
+    }
+    puts $report $line
+}
+close $report
+
 # only the new cells move, from the places near their connections that the patch gives
 proc lock_start_cells {} {
     foreach inst [[ord::get_db_block] getInsts] {
