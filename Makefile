@@ -367,8 +367,12 @@ SIGNOFF_CORES_shuffle_top_eco ?= 4
 # end; a level that is not SIGNOFF PASS (OPEN exits 0) counts as failed
 SIGNOFF_LEVELS = link_partition shuffle_top link_partition_eco shuffle_top_eco
 
-# the late change is built on the signed-off databases of this same run
-signoff: finish-link_partition views-link_partition finish-shuffle_top eco
+# the late change is built on the signed-off databases of this same run. The
+# levels are built by sub-makes in this order, because as prerequisites beside
+# the phony eco target make went to eco first and left the frozen levels unbuilt.
+signoff:
+	$(MAKE) --no-print-directory finish-link_partition views-link_partition finish-shuffle_top
+	$(MAKE) --no-print-directory eco
 	@mkdir -p $(BUILD)/signoff
 	@failed=""; \
 	$(foreach level,$(SIGNOFF_LEVELS),\
