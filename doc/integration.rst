@@ -423,11 +423,14 @@ The points below are open or rest on a thin margin.
    * - late change
      - The aged-head preemption (review case S5) is built as an ECO on the
        signed-off databases (``make eco``). Its 34 new flops sit on spare
-       flops that are not on the scan chains, so scan does not reach them,
-       and the change copied about 1,300 cells, far more than the 100 gates
-       estimated, most of them in the 256-bit admission mux. The bench does not yet
-       catch the turn landing's aged-head flag held at 1 on one link.
-     - run record 14
+       scan flops near admission and are stitched into the four chains at
+       the links nearest them, 9, 9, 9 and 7 to a chain. The change copied
+       about 1,300 cells, far more than the 100 gates estimated, most of
+       them in the 256-bit admission mux. The frozen table of the changed
+       partition lists 1,180 removed and moved cells by name, so it is
+       written again by ``make eco-frozen-except`` after any change to the
+       stage.
+     - run records 14 and 15
    * - mutant survivors
      - The top's last survivor (110, the fetch budget's zero flag at a
        carry-over) is caught by a case added after the clean run. Seven

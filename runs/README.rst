@@ -260,3 +260,39 @@ the file named in its first column.
      - 0
      - 0
      - 47,836, 8,161
+   * - 15
+     - partition, release 1.0, clean checkout of commit 0b8b974
+     - sign-off ``--release``, PASS
+     - +62.0
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 37,210, 6,485
+   * - 15
+     - top, release 1.0
+     - sign-off ``--release``, FAIL (goal)
+     - +107.7
+     - 0
+     - +4.6
+     - 0
+     - 0
+     - 47,836, 8,161
+   * - 15
+     - partition, late change with stitched flops, release 1.0
+     - sign-off ``--release``, PASS
+     - +60.8
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 37,395, 6,505
+   * - 15
+     - top, late change, release 1.0
+     - sign-off ``--release``, FAIL (goal)
+     - +107.7
+     - 0
+     - +4.6
+     - 0
+     - 0
+     - 47,836, 8,161
