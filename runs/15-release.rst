@@ -26,6 +26,11 @@ Three changes went in between run record 14 and the release:
   check-eco`` shifts through the changed partition and through the top. The
   frozen table's except list (1,180 cells) is now written by ``make
   eco-frozen-except`` from the stage's cell report.
+  A first scratch run put all 34 flops on chain 1 (2,758 flops against
+  2,724), which the floorplan check of ``make check-eco`` failed
+  (``FAIL scan_chains: chains of clock clk are unbalanced: [2724, 2758, 2724,
+  2725]``), so the flops are shared out by length. The scratch sign-off of
+  the changed partition then gave SIGNOFF PASS with 30 checks.
 - ``make signoff`` (commit 0b8b974): with the phony ``eco`` target beside the
   frozen levels as prerequisites, make ran the ECO first on the empty build
   folder, which stopped for want of a signed-off partition. The levels are
@@ -182,6 +187,12 @@ its repair round (ps):
      - +175.0
      - +10.2
      - +10.2
+
+.. image:: link_partition_eco_release.png
+   :width: 500
+
+The changed partition of the release, drawn by ``flow/lib/picture.tcl`` from
+``build/link_partition_eco/final.def`` with ``PICTURE_WIDTH=800``.
 
 The top's late-change stage timed the frozen routed top on the changed
 partition's views at setup +95.4 ps and hold +8.5 ps, so it changed nothing.

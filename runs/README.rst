@@ -296,3 +296,21 @@ the file named in its first column.
      - 0
      - 0
      - 47,836, 8,161
+   * - 15
+     - partition, late change with all new flops on one chain, scratch
+     - own checks, FAIL (chain balance)
+     - +50.7 (flow)
+     - 0
+     - +10.2 (flow)
+     - 0
+     - 0
+     - 1,363 added
+   * - 15
+     - release attempt from commit a55e529
+     - none, make ran the ECO before the frozen levels
+     -
+     -
+     -
+     -
+     -
+     -
