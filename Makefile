@@ -35,7 +35,8 @@ EQUIV_INPUTS = $($*_RTL) flow/lib/kit.tcl $(wildcard tools/equiv/*) $(SETTINGS)
 all: ci-flow
 
 # the landing checks; each step runs even when an earlier one fails
-CI_STEPS = ci-flow prove-local-queue-held prove-local-queue-held-catches bench-local-path bench-local-path-catches signoff-function-link_partition signoff-function-shuffle_top \
+CI_STEPS = ci-flow prove-local-queue-held prove-local-queue-held-catches prove-mutants prove-mutants-catches \
+	bench-local-path bench-local-path-catches signoff-function-link_partition signoff-function-shuffle_top \
 	early-link_partition early-shuffle_top
 
 ci:

@@ -567,6 +567,19 @@ alter only when a flit is offered, which the top-level bench times in one
 case alone (the first flit of a phase after a carry-over); the local path unit
 bench catches them, and its runs are outside the sign-off's mutant check.
 
+A row marked proven rests on a miter of the unit against its mutated copy
+(``model/formal/mutants``), with every input free. Reset is asserted for the
+first two cycles and every later reset lasts at least two. The registers
+without reset and the memories are taken to agree after the first reset edge,
+memory read data is shared, and every memory access is compared. Gated
+clocks are modelled as enables, and unknown values are not covered. The
+``local_queue`` miter also assumes the held-flit bound of
+``make prove-local-queue-held``. ``make prove-mutants-catches`` runs the same
+miter on a phase table that shows unwritten entries and must fail. Only that
+miter is seen to fail in the repository's checks. The ``transit_buffer``
+miter caught an observable change of ``bypass`` in a scratch run only at
+depth 12, because the first stored flit needs a lane's credits used up.
+
 .. list-table::
    :header-rows: 1
    :widths: 40 60
@@ -627,32 +640,39 @@ bench catches them, and its runs are outside the sign-off's mutant check.
        ``phase_heads`` checks the other reading, in which the index itself
        has bit 1 forced, and does not catch this mutant.
    * - ``load_count != 1`` stuck at 1 (``local_queue``)
-     - not observable: after a queue of one flit is loaded nothing is left
-       to read, and the next enqueue to it sets the read pointer before any
-       read or write-back uses it
+     - no longer in the RTL: the pointer at a load now follows
+       ``load_unread_one``, which replaced the compare when the next head
+       fetch was added
    * - ``arrival_lane == granted_queue`` stuck at 1 in ``bypass``
        (``transit_buffer``)
-     - not observable: an empty queue is eligible only for a flit arriving on
-       its own lane, so a grant to an empty queue already implies that the
-       lanes match
+     - not observable, proven: the outputs and memory accesses of
+       ``transit_buffer`` equal the design's from reset (k-induction of depth
+       6, ``make prove-mutants``, 17 s). An empty queue is eligible only for
+       a flit arriving on its own lane, so a grant to an empty queue already
+       implies that the lanes match. The induction closes with three
+       invariants of the design copy, which are asserted and proven with the
+       miter. An empty queue has a count of 0, the queue of a pending refill
+       is not empty, and a queue that is not empty and holds other than one
+       flit knows its second slot or has its refill pending.
    * - the reset of the head slot of transit queue 2 written to queue 0
        (``transit_buffer``)
-     - not observable: the head slot of an empty queue is never read, because
-       a grant to an empty queue always passes the arriving flit around the
-       memory, and the first flit stored in the queue sets its head slot
+     - not observable, proven with the same miter and invariants as the lane
+       match above (k-induction of depth 6, 15 s). The head slot of an empty
+       queue is never read, because a grant to an empty queue always passes
+       the arriving flit around the memory, and the first flit stored in the
+       queue sets its head slot.
    * - ``unload`` ignored for ``pointer_pending`` (``local_queue``)
-     - not observable: the pointer can stay pending for one cycle after an
-       unload and load the read pointer from the link word. The queue is then
-       inactive, empty and no longer current, so no read or write-back
-       follows, and the next load sets the read pointer before it is used.
+     - not observable, proven: the outputs and memory accesses of
+       ``local_queue`` equal the design's from reset (k-induction,
+       ``make prove-mutants``). No read is made in an unload cycle, so the
+       mutant clears the pointer there as the design does.
    * - ``read_returning`` reset to 1 (``phase_table``)
-     - not observable: the read data register is loaded in the first cycle
-       after a reset, with 0 unless the addressed entry is marked written. A
-       reset lasts at least two cycles at the partition and clears every mark
-       in the first, so the register keeps its reset value of 0. In a
-       four-state run the register can go unknown until the first access
-       after power-on, which reaches ``apb_prdata`` only in write responses,
-       whose data the interface does not define.
+     - not observable, proven: the outputs and memory accesses of
+       ``phase_table`` equal the design's from reset, for every reset of at
+       least two cycles (k-induction, ``make prove-mutants``). In a
+       four-state run the read data register can still go unknown until the
+       first access after power-on, which reaches ``apb_prdata`` only in
+       write responses, whose data the interface does not define.
    * - bit 26 of ``RX_FLITS`` stuck at 0 (``link_counters``)
      - not reached in simulation: the bit first sets after 2\ :sup:`26`
        (67,108,864) flits received on one link, which take at least as many
