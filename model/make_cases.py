@@ -1,5 +1,7 @@
 """Writes the testbench inputs in tests/cases/ from the reference model."""
 
+import math
+import random
 import sys
 from collections import Counter
 from pathlib import Path
@@ -28,9 +30,20 @@ HOST_NODES = [model.Node(x, y, 8, 8) for x in range(8) for y in (0, 3, 6)
               if model.Node(x, y, 8, 8) not in ROUTE_NODES]
 
 WORKLOAD_NODE = model.Node(2, 5, 8, 8)
-WORKLOAD_PHASE_LEN = 32
-WORKLOAD_PHASE_COUNT = 32
-WORKLOAD_FLITS_PER_DEST = 16
+WORKLOAD_SCHEDULE = "hop_paired"
+WORKLOAD_SECOND = "link_balanced"
+
+# hop-paired: 32 phases, one message of 14 flits a link and phase, one cycle
+# of slack a phase so that the host stream needs 0.950 flits per cycle
+HOP_PAIRED_FLITS = 14
+HOP_PAIRED_PHASE_LEN = 29
+
+# link-balanced: 64 phases, a message of 24 flits sent over as many phases as
+# its X hops, with the hop-paired schedule's host demand
+BALANCED_FLITS = 24
+BALANCED_PHASE_LEN = 25
+BALANCED_SEED = 1
+BALANCED_STEPS = 400000
 
 # workload file layout, in words
 HEADER_WORDS = 16
@@ -123,25 +136,124 @@ def staggered_phases(node):
     return phases
 
 
-def workload():
+def hop_paired_schedule(node, flits=HOP_PAIRED_FLITS, phase_len=HOP_PAIRED_PHASE_LEN):
+    phases = [{link: (dest, flits) for link, dest in phase.items()} for phase in staggered_phases(node)]
+    return phases, phase_len
+
+
+def balanced_phases(node, flits=BALANCED_FLITS):
+    """X links exactly at their budget in every phase, the Y links as near it as a search finds.
+
+    A destination k X hops away is sent over k phases of flits / k, in a phase whose other X link
+    also sends k hops, so each X link carries flits a phase in the translated torus and in the turned
+    one. The search swaps destinations between phases of one distance and moves the Y links' own
+    messages, to bring the Y loads of both tori near flits a phase."""
+    import phase_load
+
+    groups = {link: [] for link in range(4)}
+    for y in range(node.size_y):
+        for x in range(node.size_x):
+            if (x, y) != (node.x, node.y):
+                groups[model.host_route(node, x, y)].append((x, y))
+    phases = []
+    for distance in range(1, node.size_x // 2 + 1):
+        plus = [dest for dest in groups[model.XP] if dimension_hops(node, dest)[0] == distance]
+        minus = [dest for dest in groups[model.XM] if dimension_hops(node, dest)[0] == distance]
+        assert len(plus) == len(minus) and flits % distance == 0
+        for first, second in zip(sorted(plus * distance), sorted(minus * distance)):
+            phases.append({model.XP: (first, flits // distance), model.XM: (second, flits // distance)})
+    assert len(phases) <= 64
+
+    generator = random.Random(BALANCED_SEED)
+    generator.shuffle(phases)
+    free = list(range(len(phases)))
+    generator.shuffle(free)
+    for link in (model.YP, model.YM):
+        for dest in groups[link]:
+            phases[free.pop()][link] = (dest, flits)
+
+    hops = {dest: {torus: Counter(phase_load.hop_links(node, dest, torus)) for torus in phase_load.TORUS_MODELS}
+            for dests in groups.values() for dest in dests}
+    weight = {phase_load.TRANSLATED: 1, phase_load.TURNED: 3}
+
+    def cost(phase):
+        total = 0
+        for torus in phase_load.TORUS_MODELS:
+            load = Counter()
+            for dest, budget in phase.values():
+                for link, count in hops[dest][torus].items():
+                    load[link] += budget * count
+            total += weight[torus] * sum((load[link] - flits) ** 2 for link in range(4))
+        return total
+
+    costs = [cost(phase) for phase in phases]
+    for step in range(BALANCED_STEPS):
+        temperature = 500 * math.exp(-12 * step / BALANCED_STEPS)
+        first = generator.randrange(len(phases))
+        second = generator.randrange(len(phases))
+        if first == second:
+            continue
+        one = phases[first]
+        two = phases[second]
+        saved = (dict(one), dict(two))
+        if generator.random() < 0.35:
+            # one X destination for another of the same distance
+            link = generator.choice((model.XP, model.XM))
+            if one[link][1] != two[link][1]:
+                continue
+            one[link], two[link] = two[link], one[link]
+        else:
+            # part of a Y link's own message into another phase
+            link = generator.choice((model.YP, model.YM))
+            if link not in one:
+                continue
+            dest, budget = one[link]
+            if link in two and two[link][0] != dest:
+                one[link], two[link] = two[link], one[link]
+            else:
+                moved = generator.choice((1, 2, 3, 4, 6, 8, 12, budget))
+                if moved > budget:
+                    continue
+                if moved == budget:
+                    del one[link]
+                else:
+                    one[link] = (dest, budget - moved)
+                two[link] = (dest, two.get(link, (dest, 0))[1] + moved)
+        change = cost(one) + cost(two) - costs[first] - costs[second]
+        if change <= 0 or generator.random() < math.exp(-change / temperature):
+            costs[first] = cost(one)
+            costs[second] = cost(two)
+        else:
+            phases[first], phases[second] = saved
+    return phases
+
+
+def balanced_schedule(node):
+    return balanced_phases(node), BALANCED_PHASE_LEN
+
+
+def schedules(node):
+    return {"hop_paired": hop_paired_schedule(node), "link_balanced": balanced_schedule(node)}
+
+
+def workload(phases, phase_len):
     node = WORKLOAD_NODE
-    phases = staggered_phases(node)
-    assert len(phases) == WORKLOAD_PHASE_COUNT
+    assert len(phases) <= 64
     tables = [[0] * 64 for _ in range(4)]
     for index, phase in enumerate(phases):
-        for link, (dx, dy) in phase.items():
-            tables[link][index] = model.phase_entry(dx, dy, True, WORKLOAD_FLITS_PER_DEST)
+        for link, ((dx, dy), budget) in phase.items():
+            tables[link][index] = model.phase_entry(dx, dy, True, budget)
 
     # host order follows the schedule, one phase after another
     host = []
     for phase in phases:
-        tokens = Counter({(link, dest): WORKLOAD_FLITS_PER_DEST for link, dest in phase.items()})
+        tokens = Counter({(link, dest): budget for link, (dest, budget) in phase.items()})
         host += [dx | dy << 4 for _, (dx, dy) in model.spread(tokens)]
 
     header = [0] * HEADER_WORDS
     header[0] = node.register()
-    header[1] = WORKLOAD_PHASE_LEN
-    header[2] = WORKLOAD_PHASE_COUNT
+    header[1] = phase_len
+    header[2] = len(phases)
     header[3] = len(host)
     words = header + [entry for table in tables for entry in table]
     assert len(header) == ENTRY_BASE and len(words) == HOST_BASE
@@ -157,7 +269,9 @@ def write(name, words):
 def main():
     routes = route_cases()
     write("route_table.hex", [len(routes)] + routes)
-    write("workload.hex", workload())
+    schedule = schedules(WORKLOAD_NODE)
+    write("workload.hex", workload(*schedule[WORKLOAD_SCHEDULE]))
+    write(f"workload_{WORKLOAD_SECOND}.hex", workload(*schedule[WORKLOAD_SECOND]))
 
 
 if __name__ == "__main__":

@@ -133,3 +133,14 @@ check-eco: $(ECO_PARTITION_DIR)/final.def $(ECO_TOP_DIR)/final.def
 	    --out $(CHECKS_OUT)/scan_shuffle_top_eco
 
 .PHONY: check-eco
+
+# the workload's figures over seeds and rounds of the schedule ahead of the windows
+WORKLOAD_SWEEP_SEEDS ?= 32
+WORKLOAD_SWEEP_ROUNDS ?= 1 4 8 16
+
+workload-sweep:
+	$(PYTHON) scripts/workload_sweep.py --simulator "$(SIMULATE_SINGLE)" --sources $(BENCH_FILES) \
+	    --top tb_shuffle_top --seeds $(WORKLOAD_SWEEP_SEEDS) --rounds $(WORKLOAD_SWEEP_ROUNDS) \
+	    --jobs $(BENCH_JOBS) --out $(CHECKS_OUT)/workload_sweep
+
+.PHONY: workload-sweep
