@@ -106,10 +106,10 @@ index b5fa07b..7033f36 100644
 +
  endpackage
 diff --git a/tb/tb_shuffle_top.sv b/tb/tb_shuffle_top.sv
-index 00d34e3..5c71b2b 100644
+index d2e8ed8..c3d2791 100644
 --- a/tb/tb_shuffle_top.sv
 +++ b/tb/tb_shuffle_top.sv
-@@ -67,6 +67,9 @@ module tb_shuffle_top;
+@@ -69,6 +69,9 @@ module tb_shuffle_top;
    logic [31:0] workload_words[WORKLOAD_WORDS];
    logic [31:0] route_words[ROUTE_WORDS];
  
@@ -119,7 +119,7 @@ index 00d34e3..5c71b2b 100644
    shuffle_top dut (
      .clk              (clk),
      .rst_n            (rst_n),
-@@ -1058,6 +1061,158 @@ module tb_shuffle_top;
+@@ -1086,6 +1089,158 @@ module tb_shuffle_top;
      endcase
    endtask
  
@@ -278,7 +278,7 @@ index 00d34e3..5c71b2b 100644
    // core_reset run: rst_n alone in mid-traffic, an access right after, and a long reset with accesses inside
    task automatic test_core_reset();
      node_t node;
-@@ -1071,6 +1226,12 @@ module tb_shuffle_top;
+@@ -1099,6 +1254,12 @@ module tb_shuffle_top;
      random_traffic(20, 2);
      wait_cycles(1500 + $urandom_range(200));
  
@@ -291,7 +291,7 @@ index 00d34e3..5c71b2b 100644
      // minimum length, then a core write in the first pclk cycle after the release
      core_reset_pulse(48);
      @(negedge pclk);
-@@ -1089,6 +1250,19 @@ module tb_shuffle_top;
+@@ -1117,6 +1278,19 @@ module tb_shuffle_top;
      expect_reg(ADDR_NODE, 0);
      expect_reg(ADDR_STATUS, 32'h0000_00F0, 32'hFF);
      for (int k = 0; k < 4; k++) expect_reg(addr_phase_entry(k, 0), 0);
@@ -311,7 +311,7 @@ index 00d34e3..5c71b2b 100644
      cover_tables(node, 8, 2);
      bring_up(node);
      random_traffic(20, 2, 2);
-@@ -1337,6 +1511,69 @@ module tb_shuffle_top;
+@@ -1365,6 +1539,69 @@ module tb_shuffle_top;
          fail($sformatf("a waiting local flit of the current phase left after %0d transit flits", first_local));
      end
  
@@ -381,7 +381,7 @@ index 00d34e3..5c71b2b 100644
      // one-cycle tx_ready drops on every link
      set_run(1'b0);
      wait_links(1'b0);
-@@ -1462,6 +1699,36 @@ module tb_shuffle_top;
+@@ -1490,6 +1727,36 @@ module tb_shuffle_top;
      drain();
      check_settled();
  
@@ -418,7 +418,7 @@ index 00d34e3..5c71b2b 100644
      // a short outage of every neighbour with every transmit buffer full; the waiting flits are paid again
      random_traffic(0, 0);
      u_peer_xp.ready_mode = READY_HELD;
-@@ -1962,6 +2229,27 @@ module tb_shuffle_top;
+@@ -1990,6 +2257,27 @@ module tb_shuffle_top;
        end
      join
      drain(4000);
