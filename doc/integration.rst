@@ -332,8 +332,13 @@ Software bring-up
 1. Release ``presetn`` and ``rst_n`` with both clocks running.
 2. Read ``ID`` to check the block.
 3. Write ``NODE`` with the node's coordinates and the torus size.
-4. Write ``PHASE_LEN`` and ``PHASE_COUNT`` if the reset values do not fit.
+4. Write ``PHASE_LEN`` and ``PHASE_COUNT``. The all-to-all of
+   :doc:`spec` (Phase schedule) takes 29 and 32 for messages of 14 flits.
 5. Write the phase table of each link (``PHASE_ENTRY``), one entry per phase.
+   Nodes whose ``x + y`` differ in parity from the reference node's take the
+   reference tables turned half about a link (offsets negated, ``xp`` with
+   ``xm`` and ``yp`` with ``ym`` exchanged), so that every link carries the
+   same load in every phase.
 6. Set ``CTRL.RUN``. ``STATUS`` then shows each link up, and its peer up once
    the neighbour has set its ``RUN``. ``CREDITS`` shows each egress
    count rising to 64.
@@ -362,7 +367,10 @@ The block also relies on the following.
   link at a time runs at 0.8 flits per cycle at most (0.64 was measured in the
   bench run host, once the local store is full and enqueues and dequeues share
   its port), below the 0.984 that a node injects in an all-to-all at full
-  link rate.
+  link rate. With messages interleaved as the schedule gives them, the
+  stream sustained 0.950 flits per cycle in the workload run and fell behind
+  at 0.955 (run record 16), so the phase length of the all-to-all keeps one
+  spare cycle a phase.
 - No more than 257 flits wait for one link. A partition's local queue holds
   253 flits in its store and 4 in staging, and when it is full, the stream
   stops for all links at the next beat that carries a flit for that

@@ -578,6 +578,74 @@ a steady-state window, and in an uncontended run
 ``FIGURE transit_latency_cycles``, the worst over all pairs of ingress and
 egress links.
 
+Phase schedule
+--------------
+
+Software gives each node four phase tables, one entry per link and phase, and
+sends the node's host flits in the order of the phases. The specified
+all-to-all schedule is hop-paired. It has 32 phases, and each message of a
+round carries ``M`` flits to one destination in one phase, on the
+destination's first link, with a budget of ``M``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phases
+     - ``xp``
+     - ``xm``
+     - ``yp`` and ``ym``
+   * - 24
+     - a destination k X hops away, k from 1 to 3
+     - a destination 4 - k X hops away, its Y hops making 4 with those of
+       the ``xp`` destination
+     - idle
+   * - 8
+     - one of the 4 destinations at half the X ring, or idle
+     - one of the 4 destinations at half the X ring, or idle
+     - one of the 7 destinations in the node's own column where the X
+       message leaves Y hops to spare, spread one to a phase
+
+The eight phases of the second row are spread evenly between the others.
+Every phase then holds 4 X hops and 4 Y hops of messages, ``4 M`` flit-hops
+in each dimension. ``model/make_cases.py`` builds the tables for node (2, 5)
+of the 8 x 8 torus, and ``model/phase_load.py`` prints the load that a
+schedule puts on each link in each phase.
+
+Each node takes the table of a reference node, with destinations as offsets
+from itself. A node whose ``x + y`` has the reference node's parity uses the
+offsets as they are. A node of the other parity uses them negated, with the
+entries of ``xp`` and ``xm`` exchanged and those of ``yp`` and ``ym``
+exchanged, which is the reference table turned half about the middle of a
+link. Each link then carries exactly ``2 M`` flits in every phase, apart from
+two phases in which a Y link carries ``M`` and ``3 M``. When every node
+uses the offsets as they are, X links carry 0 to ``4 M`` flits a phase and Y
+links 0 to ``4 M``, and a link's surplus must wait in the transit buffers of
+the nodes ahead.
+
+``PHASE_LEN`` is ``2 M + 1`` with ``M`` = 14, so a phase of 29 cycles holds
+28 flits a link. The spare cycle keeps the host stream at
+63 x 14 / (32 x 29) = 0.950 flits per cycle, which the host path sustained in
+the workload run (run record 16), because each local flit of an X link takes
+two cycles of the local queue's single port. With ``PHASE_LEN`` = ``2 M``
+(0.984) or ``2 M + 1`` at ``M`` = 16 (0.955), the local stores fell behind the
+schedule again and again, and in each such round the links lost a third or
+more of their slots. The schedule therefore moves at most
+4 x 28 / 29 = 3.86 flits per cycle.
+
+A link-balanced schedule was also built and is measured by the same
+workload. It has 64 phases of 25 cycles and messages of 24 flits. A
+destination k X hops away is sent over k phases with a budget of 24 / k, in a
+phase whose other X link also sends k hops, so that each X link carries
+exactly 24 flits in every phase with either rule for the offsets. The Y links
+also carry the turns of the X messages, 24 x (Y hops) / k flits a phase, which
+exceeds 24 for the 18 X destinations with more Y hops than X hops. With every
+node on the same offsets, each round then puts at least 384 flits on ``yp``
+and 288 on ``ym`` above 24 a phase, and the built schedule reaches 384 and
+296. Across the half turn the surplus is 192 flits on each Y link. The
+workload measured the hop-paired schedule at 3.86 flits per cycle in steady
+state and the link-balanced one at 2.1 to 3.5 (run record 16), so the
+hop-paired schedule is the one specified.
+
 Floorplan
 ---------
 

@@ -155,10 +155,13 @@ not repeat the traffic of the RTL run of the same seed.
    * - ``workload``
      - Node (2, 5) of an 8 x 8 torus in a sustained all-to-all, the other
        nodes being copies of the block (see `Workload`_). The DMA sends to
-       all 63 other nodes in the order of the phase schedule (32 phases of
-       32 cycles, one message of 16 flits to each destination a round). A
-       warm-up of 3,000 cycles with stalls is followed by one round without
-       stalls and a window of two rounds.
+       all 63 other nodes in the order of the phase schedule. The
+       hop-paired schedule (32 phases of 29 cycles, one message of 14 flits
+       to each destination a round) gets a warm-up of 3,000 cycles with
+       stalls, 24 rounds without stalls and a window of two rounds. The
+       block is then drained and stopped, and the link-balanced schedule
+       (64 phases of 25 cycles, 24 flits to each destination a round) runs
+       the same way with 8 rounds ahead of its window.
      - D2, D3, R1; power activity
    * - ``latency``
      - One flit at a time through every pair that dimension order allows (-X
@@ -325,16 +328,21 @@ Figures
      - Meaning
    * - ``flits_per_cycle``
      - ``workload``
-     - flits sent on the four egress links per cycle over the window; the
-       goal is 4.0
+     - flits sent on the four egress links per cycle over the hop-paired
+       schedule's window; the goal is 4.0
+   * - ``flits_per_cycle_link_balanced``
+     - ``workload``
+     - the same over the link-balanced schedule's window
    * - ``host_flits_per_cycle``
      - ``workload``, ``host``
-     - host flits accepted per cycle, over the window in ``workload`` (0.984
-       is needed) and over the long message in ``host``; sign-off keeps the
-       workload's value
+     - host flits accepted per cycle, over the window in ``workload`` (0.950
+       is needed at a phase length of 29) and over the long message in
+       ``host``; sign-off keeps the workload's value. The link-balanced
+       window prints it as ``host_flits_per_cycle_link_balanced``.
    * - ``window_start_ns``, ``window_end_ns``
      - ``workload``
-     - the window, for the power analysis
+     - the hop-paired window, for the power analysis, and with the suffix
+       ``_link_balanced`` the second window
    * - ``transit_latency_cycles``
      - ``latency``
      - worst over all pairs, from the cycle of the ``rx`` transfer to the
@@ -370,16 +378,19 @@ warm-up ``host_out`` takes every beat. Congestion anywhere in the torus comes ba
 as it would in the real system, because the flits and credits that it
 receives are its own.
 
-The schedule sends each destination's 16 flits as one message, in one phase,
-on its first link, and gives every phase the same flit-hops in each
-dimension: 64 in X and 64 in Y, twice the phase length, so that each link of
-the torus carries 32 flits in every phase. An X message of k hops on ``xp``
-shares its phase with one of 4 - k hops on ``xm``, with rows matched so that
-their Y hops also add up to 4. The messages at half the X ring take the
-other eight phases, spread over the round, together with the seven messages
-of the Y links. An X link then has at most 16 local flits in a phase of 32
-cycles, which is the rate that the local queue's single port leaves for
-reads while host flits are written.
+The hop-paired schedule of :doc:`spec` (Phase schedule) sends each
+destination's 14 flits as one message, in one phase, on its first link. With
+the neighbours turned about each link, every link of the torus carries 28
+flits in every phase of 29 cycles, apart from two phases in which a Y link
+carries 14 and 42. The link-balanced schedule runs second, from an empty
+block, so that its figure stays in view beside the goal's. Each schedule's
+figure is taken over two rounds after a warm-up of 3,000 cycles and a number
+of rounds without stalls. ``make workload-sweep`` runs the workload over
+seeds 1 to 32 with 1, 4, 8 and 16 rounds (or others) ahead of both windows
+and tabulates both figures. The hop-paired figure stopped falling after 24
+rounds (run record 16), so the bench puts 24 rounds ahead of its window. The
+link-balanced figure did not settle within 48 rounds, and its window follows
+8 rounds, to keep the run short.
 
 An earlier version of the run had each neighbour send a fixed mix of
 destinations at its full credit rate, whatever the block sent, and spread
@@ -401,10 +412,12 @@ on a torus as seen from one node. Run alone, it prints the flits per round on
 each ingress and egress of the workload node (64 each, of which 28 local on
 each X link).
 
-``model/make_cases.py`` writes the two files in ``tests/cases/``. Both are
+``model/make_cases.py`` writes the three files in ``tests/cases/``. All are
 read with ``$readmemh`` and begin with a comment line that names the script.
-It also derives the workload's phase schedule, as described in
-`Workload`_.
+It also builds both of the workload's phase schedules, as described in
+`Workload`_, the link-balanced one by a seeded search, so that the files are
+the same on every run. ``model/phase_load.py`` prints each schedule's load on
+every link and phase for both rules of the other nodes' tables.
 
 .. list-table::
    :header-rows: 1
@@ -416,12 +429,12 @@ It also derives the workload's phase schedule, as described in
        ``NODE`` value, 19:16 ``dest_x``, 23:20 ``dest_y``, 26:24 the ingress
        (0 to 3 a link, 4 the host), 30:28 the exit (0 to 3 a link, 4 the
        host, 5 dropped), 31 a route error
-   * - ``workload.hex``
+   * - ``workload.hex``, ``workload_link_balanced.hex``
      - word 0 ``NODE``, 1 ``PHASE_LEN``, 2 ``PHASE_COUNT``, 3 the length of
        the host sequence; from word 16, 64 phase entries per link; from
        word 272, the host sequence (3:0 ``dest_x``, 7:4 ``dest_y``)
 
-After a change to the model, ``python3 model/make_cases.py`` rewrites both
+After a change to the model, ``python3 model/make_cases.py`` rewrites the
 files.
 
 Late change

@@ -314,3 +314,12 @@ the file named in its first column.
      -
      -
      -
+   * - 16
+     - top RTL, workload schedules over seeds 1 to 32
+     - simulation
+     -
+     -
+     -
+     -
+     -
+     -
