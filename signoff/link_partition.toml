@@ -91,3 +91,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched into chains after synthesis"
+
+# activity for power: the hop-paired schedule at steady state
+[power]
+from_ns = "window_start_ns"
+to_ns = "window_end_ns"

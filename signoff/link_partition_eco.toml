@@ -274,3 +274,8 @@ max = 4
 [[goal]]
 figure = "nets_rerouted"
 max = 7000
+
+# activity for power: the hop-paired schedule at steady state
+[power]
+from_ns = "window_start_ns"
+to_ns = "window_end_ns"

@@ -152,3 +152,8 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"
 max = 0
+
+# activity for power: the hop-paired schedule at steady state
+[power]
+from_ns = "window_start_ns"
+to_ns = "window_end_ns"
