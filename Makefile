@@ -390,15 +390,20 @@ signoff:
 .PHONY: signoff
 
 # the drc deck runs on a sample of each die's windows, so other draws of the
-# sample cover more of the final layouts
-DRC_SEEDS ?= 2 3
-DRC_RUNS = $(foreach level,link_partition shuffle_top,$(foreach seed,$(DRC_SEEDS),drc-$(level)-$(seed)))
+# sample cover more of the handed-over layouts
+DRC_LEVELS ?= link_partition_eco shuffle_top_eco
+DRC_SEEDS ?= 2 3 4 5 6 7 8 9
+DRC_RUNS = $(foreach level,$(DRC_LEVELS),$(foreach seed,$(DRC_SEEDS),drc-$(level)-$(seed)))
 
 drc-seeds: $(DRC_RUNS)
 
 drc-%:
 	signoff run signoff/$(word 1,$(subst -, ,$*)).toml --only drc --seed $(word 2,$(subst -, ,$*)) \
 	    -j $(SIGNOFF_CORES_$(word 1,$(subst -, ,$*))) --out $(BUILD)/signoff/drc_$*
+
+# distinct windows checked at a level, by the sign-off run and every seed
+drc-windows-%:
+	$(PYTHON) scripts/drc_windows.py $(BUILD)/signoff/$*/drc $(sort $(wildcard $(BUILD)/signoff/drc_$*-*/drc))
 
 .PHONY: drc-seeds
 
