@@ -383,9 +383,9 @@ The block also relies on the following.
 Risks
 -----
 
-The partition is signed off (SIGNOFF PASS) and the top is open on the
-workload goal alone (SIGNOFF OPEN), on the layouts of
-``runs/13-clean-signoff.rst``.
+In release 1.1 the partition and the changed partition are signed off
+(SIGNOFF PASS) and both tops fail on the workload goal alone, on the layouts
+of ``runs/13-clean-signoff.rst`` (run record 18).
 The points below are open or rest on a thin margin.
 
 .. list-table::
@@ -396,12 +396,18 @@ The points below are open or rest on a thin margin.
      - Risk
      - Record
    * - workload throughput
-     - The all-to-all workload moves 3.82 flits per cycle against 4.0, and
-       the local and host paths reach about 3.85 at best. Over seeds 1 to 32
-       the worst seed measures 3.69. Before the local path change the figure
-       fell with more rounds of the schedule ahead of the bench window (2.75
-       to 3.66 after 16 rounds), which has not been measured again.
-     - ``signoff/pending``, run records 08 and 11
+     - With the specified schedule (14 flits in phases of 29 cycles) the
+       all-to-all workload moves 3.862 flits per cycle at steady state
+       against 4.0, the bound of that schedule. Over seeds 1 to 32, 24 to 48
+       rounds ahead, the worst seed measures 3.840. The spare cycle of each
+       phase is needed because the host path sustains about 0.95 flits per
+       cycle. A schedule that asks for more, such as release 1.0's 16 flits
+       in 32 cycles, loses a third or more of its slots in recurring rounds
+       (3.38 to 3.49 mean at 8 to 32 rounds ahead, worst 2.37). The
+       measurement models the half-turned tables on the nodes of the other
+       parity; with the same offsets on every node, links carry 0 to 4 times
+       their share in a phase, which the bench does not measure.
+     - ``signoff/pending``, run records 08, 11 and 16
    * - equivalence of the placed partition
      - The flow's equivalence of the placed netlist to the RTL passes only
        with an undefined value of the RTL read as a free choice, at the
@@ -424,10 +430,14 @@ The points below are open or rest on a thin margin.
      - :doc:`spec` (Power)
    * - drc sample
      - The drc deck runs on a sample of windows (222 of 1,107 at the top, 45
-       of 221 in the partition). Three draws at each level were clean and
-       cover 349 and 97 distinct windows, so about two thirds of the top's
-       windows and half of the partition's have never been checked.
-     - run record 13
+       of 221 in the partition). On the handed-over layouts of the late
+       change, 33 draws of the partition cover 196 windows (89%) and 9 draws
+       of the top 584 (53%), and none found a marker beyond the rules that
+       stock blocks break. The draws rarely fall on windows over the SRAMs,
+       so the partition's grid and routing over the 256x128 pair and the
+       transit files are the least checked, and 95% of the partition was
+       not reached.
+     - run record 17
    * - late change
      - The aged-head preemption (review case S5) is built as an ECO on the
        signed-off databases (``make eco``). Its 34 new flops sit on spare
@@ -440,11 +450,12 @@ The points below are open or rest on a thin margin.
        stage.
      - run records 14 and 15
    * - mutant survivors
-     - The top's last survivor (110, the fetch budget's zero flag at a
-       carry-over) is caught by a case added after the clean run. Seven
-       survivors remain at the partition's own level, four of them caught
+     - Six survivors remain at the partition's own level. Three are caught
        only by the local path unit bench, which the sign-off's mutant check
-       does not run.
+       does not run. Two (21 and 99) are proven by ``make prove-mutants`` to
+       leave every output of their unit unchanged from reset, under the
+       assumptions that :doc:`verification` lists. One needs 2\ :sup:`26`
+       received flits.
      - :doc:`verification`, run record 13
    * - merged top GDS
      - The merge writes time stamps, so the sha256 of the top's GDS changes

@@ -600,10 +600,10 @@ destination's first link, with a budget of ``M``.
        the ``xp`` destination
      - idle
    * - 8
-     - one of the 4 destinations at half the X ring, or idle
-     - one of the 4 destinations at half the X ring, or idle
-     - one of the 7 destinations in the node's own column where the X
-       message leaves Y hops to spare, spread one to a phase
+     - in four phases, one of the 4 destinations at half the X ring
+     - in the other four, one of the 4 destinations at half the X ring
+     - in seven of the eight, one of the 7 destinations in the node's own
+       column, whose Y hops make 4 with those of the X message
 
 The eight phases of the second row are spread evenly between the others.
 Every phase then holds 4 X hops and 4 Y hops of messages, ``4 M`` flit-hops

@@ -323,3 +323,48 @@ the file named in its first column.
      -
      -
      -
+   * - 17
+     - partition and top after the late change, drc seeds
+     - drc
+     -
+     -
+     -
+     -
+     - 0
+     - 196 of 221 and 584 of 1,107 windows
+   * - 18
+     - partition, release 1.1
+     - sign-off ``--release``, PASS
+     - +62.0
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 37,210, 6,485
+   * - 18
+     - top, release 1.1
+     - sign-off ``--release``, FAIL (goal)
+     - +107.7
+     - 0
+     - +4.6
+     - 0
+     - 0
+     - 47,836, 8,161
+   * - 18
+     - partition, late change, release 1.1
+     - sign-off ``--release``, PASS
+     - +60.8
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 37,395, 6,505
+   * - 18
+     - top, late change, release 1.1
+     - sign-off ``--release``, FAIL (goal)
+     - +107.7
+     - 0
+     - +4.6
+     - 0
+     - 0
+     - 47,836, 8,161
