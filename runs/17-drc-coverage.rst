@@ -17,7 +17,7 @@ Partition
 The partition's deck ran on the default draw of release 1.0's run and on
 seeds 2 to 15, 26 to 39 and 41 to 44, 33 draws of 45 windows, three seeds at
 a time with 3 threads each, in 10 to 18 minutes a draw. Every draw passed
-(``PASS drc 3 of 3``) with no violation beyond the 16 rules that stock
+(``PASS drc 3 of 3``) with no violation beyond the 11 rules that stock
 blocks break too, whose markers came to 30,685 to 35,187 a draw.
 
 .. list-table::
@@ -88,9 +88,23 @@ As in the partition, draws overlap more than uniform draws of 222 would
 (nine of those would cover about 87% of the windows), and 523 windows of the top
 have not been checked by any draw.
 
+The lines of one partition draw and one top draw::
+
+    PASS  drc          3 of 3 items passed, 616 s
+            note: black boxes with no layout, taken as their LEF pins: fakeram7_256x32, fakeram7_64x21, ...
+            note: the deck ran on 45 of the die's 221 windows; --seed draws others
+            note: 32827 markers lie in 11 rules that stock blocks break too, and are not judged
+
+    PASS  drc          3 of 3 items passed, 12449 s
+            note: the deck ran on 222 of the die's 1107 windows; --seed draws others
+            note: 263834 markers lie in 16 rules that stock blocks break too, and are not judged
+
+The 95% of the partition stands in ``signoff/pending`` as a row of the
+project's own, with the reason that the draw cannot reach it.
+
 Markers
 -------
 
-No draw at either level found a marker outside the 16 rules that stock
-blocks break too, so no fix was made. Run record 09's M4.W.3 break has no sibling
+No draw at either level found a marker outside the rules that stock blocks
+break too (11 of them in the partition's windows, 16 in the top's), so no fix was made. Run record 09's M4.W.3 break has no sibling
 in any window drawn.

@@ -69,6 +69,15 @@ and no own check among the failures. The design is therefore not signed
 off: every check of every level passes but the top's workload goal, at both
 the frozen and the changed top.
 
+.. image:: shuffle_top_eco_release.png
+   :width: 600
+
+The changed top of the release, the hand-off layout, drawn by
+``flow/shuffle_top/gds_picture.py`` from the release's
+``build/shuffle_top_eco/final.gds`` (the four changed partitions' SRAMs in
+orange and cells in blue, the spine's M7 wiring in green, and the monitor
+keep-out as the dark box).
+
 Figures
 -------
 
