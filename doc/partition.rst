@@ -169,7 +169,7 @@ together by the core reset.
    * - eject
      - ingress of any link
      - the spine's collection buffer for that link
-     - 4
+     - 6
    * - local
      - the spine's steering
      - the staging buffer of the link

@@ -506,13 +506,24 @@ its credits allow at that rate.
      - 0.5
      - 16
    * - eject
-     - 4
-     - 0.5 (Y ingress)
-     - 8
+     - 6
+     - 1 (a message's last hop)
+     - 6
    * - local
      - 4
      - 0.5 (busier X link)
      - 8
+
+The eject lane is sized for bursts rather than for its mean rate. A message
+whose last hop ends at this node arrives at one flit a cycle, and at full link
+rate the link has no idle cycle in which a backlog could drain. The loop from
+one pick of the eject queue to the pick that reuses its credit passes six
+clock edges (the transit queue head register, ``spine_out``, the spine lane
+register, the collection buffer, ``eject_credit`` and the partition's credit
+pin register), so the collection buffer of each source holds 6 flits and the
+lane has 6 credits. With 4, as first planned, each eject lane ran at 4 flits
+in 6 cycles, its backlog filled the shared transit buffer, and the link into
+the node ran out of credits (run record 19).
 
 The local lane's loop passes at least five clock edges (the spine lane
 register, the partition pin register, the enqueue that frees the staging slot,
@@ -723,9 +734,9 @@ At this height the spine pins take the lower 55% of the inner edge, with a
 free track between pins. Pins on adjacent tracks left the top's router with
 end-of-line and short markers at the edge of the partition.
 
-The spine holds 56 flits of buffering and lane registers (turn and
-collection buffers of 16 flits each, 8 lane registers, 2 merge registers, 6
-steering registers and 4 beats of host registers), about 14,800 flops. With
+The spine holds 64 flits of buffering and lane registers (turn buffers of 16
+flits, collection buffers of 24, 8 lane registers, 2 merge registers, 6
+steering registers and 4 beats of host registers), about 16,900 flops. With
 its other cells it comes to about 22,000 cells, above the 14,000 first
 planned and inside the locked limit of 28,000. Its 6,900 um2 fill 44% of the
 spine's area outside the keep-out.

@@ -250,7 +250,7 @@ module transit_buffer (
       lane_credits[0] <= 4'd8;
       lane_credits[1] <= 4'd4;
       lane_credits[2] <= 4'd4;
-      lane_credits[3] <= 4'd4;
+      lane_credits[3] <= 4'd6;
       last_grant <= 2'd3;
     end else begin
       for (int q = 0; q < QUEUES; q++) begin

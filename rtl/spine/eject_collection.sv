@@ -47,10 +47,13 @@ module eject_collection (
     return {second, first};
   endfunction
 
-  // one buffer per source link
+  // one buffer per source link, as deep as the eject lane's credit loop is
+  // long, because a message's last hop arrives at one flit a cycle
   for (genvar source = 0; source < 4; source++) begin : g_source
     /* verilator lint_off PINCONNECTEMPTY */
-    flit_buffer u_buffer (
+    flit_buffer #(
+      .DEPTH (6)
+    ) u_buffer (
       .clk         (clk),
       .rst_n       (rst_n),
       .scan_en     (scan_en),

@@ -1,4 +1,6 @@
-module flit_buffer (
+module flit_buffer #(
+  parameter int DEPTH = 4
+) (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
@@ -8,8 +10,6 @@ module flit_buffer (
   output logic         read_valid,
   output logic [255:0] read_flit
 );
-
-  localparam int DEPTH = 4;
 
   logic [DEPTH-1:0] write_slot;
   logic [DEPTH-1:0] read_slot;
