@@ -30,11 +30,18 @@ HOST_NODES = [model.Node(x, y, 8, 8) for x in range(8) for y in (0, 3, 6)
               if model.Node(x, y, 8, 8) not in ROUTE_NODES]
 
 WORKLOAD_NODE = model.Node(2, 5, 8, 8)
-WORKLOAD_SCHEDULE = "hop_paired"
+WORKLOAD_SCHEDULE = "full_rate"
 WORKLOAD_SECOND = "link_balanced"
+WORKLOAD_OTHERS = ("spare_cycle",)
 
-# hop-paired: 32 phases, one message of 14 flits a link and phase, one cycle
-# of slack a phase so that the host stream needs 0.950 flits per cycle
+# full rate: the hop-paired phases with messages of 16 flits in phases of 32
+# cycles, so that every link is busy in every cycle and the host stream needs
+# 0.984 flits per cycle
+FULL_RATE_FLITS = 16
+FULL_RATE_PHASE_LEN = 32
+
+# spare cycle: the same phases with 14 flits in 29 cycles, one cycle of slack a
+# phase, so that the host stream needs 0.950 flits per cycle
 HOP_PAIRED_FLITS = 14
 HOP_PAIRED_PHASE_LEN = 29
 
@@ -233,7 +240,9 @@ def balanced_schedule(node):
 
 
 def schedules(node):
-    return {"hop_paired": hop_paired_schedule(node), "link_balanced": balanced_schedule(node)}
+    return {"full_rate": hop_paired_schedule(node, FULL_RATE_FLITS, FULL_RATE_PHASE_LEN),
+            "spare_cycle": hop_paired_schedule(node),
+            "link_balanced": balanced_schedule(node)}
 
 
 def workload(phases, phase_len):
@@ -272,6 +281,8 @@ def main():
     schedule = schedules(WORKLOAD_NODE)
     write("workload.hex", workload(*schedule[WORKLOAD_SCHEDULE]))
     write(f"workload_{WORKLOAD_SECOND}.hex", workload(*schedule[WORKLOAD_SECOND]))
+    for name in WORKLOAD_OTHERS:
+        write(f"workload_{name}.hex", workload(*schedule[name]))
 
 
 if __name__ == "__main__":

@@ -6,6 +6,7 @@ import concurrent.futures
 import os
 import re
 import shlex
+import shutil
 import statistics
 import subprocess
 import sys
@@ -14,13 +15,14 @@ FIGURES = ("flits_per_cycle", "flits_per_cycle_link_balanced",
            "host_flits_per_cycle", "host_flits_per_cycle_link_balanced")
 
 
-def run(simulator, files, top, seed, rounds, out):
+def run(simulator, files, top, seed, rounds, out, folder):
     log = os.path.join(out, f"workload.{seed}.{rounds}.log")
     words = [files, top, str(seed), "+test=workload", f"+seed={seed}", f"+rounds={rounds}",
              f"+rounds_balanced={rounds}"]
     command = " ".join([simulator] + [shlex.quote(word) for word in words])
     with open(log, "w") as target:
-        status = subprocess.run(command, shell=True, stdout=target, stderr=subprocess.STDOUT).returncode
+        status = subprocess.run(command, shell=True, stdout=target, stderr=subprocess.STDOUT,
+                                cwd=folder).returncode
     with open(log) as source:
         text = source.read()
     figures = dict(re.findall(r"^FIGURE (\S+) (\S+)$", text, re.M))
@@ -40,6 +42,7 @@ def main():
     parser.add_argument("--simulator", required=True, help="command that takes a file list, a top, a seed and plusargs")
     parser.add_argument("--seeds", type=int, default=32, help="seeds 1 to this")
     parser.add_argument("--rounds", type=int, nargs="+", default=[1, 4, 8, 16])
+    parser.add_argument("--workload", help="schedule file to run in place of tests/cases/workload.hex")
     parser.add_argument("--jobs", type=int, default=8)
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
@@ -49,13 +52,33 @@ def main():
             print(f"FAIL workload sweep: {path} is missing")
             return 1
     os.makedirs(args.out, exist_ok=True)
-    files = os.path.join(args.out, "files.f")
+
+    # the bench reads its schedules from tests/cases under the folder it runs in
+    folder = os.getcwd()
+    if args.workload:
+        if not os.path.isfile(args.workload):
+            print(f"FAIL workload sweep: {args.workload} is missing")
+            return 1
+        folder = os.path.abspath(os.path.join(args.out, "run"))
+        cases = os.path.join(folder, "tests", "cases")
+        os.makedirs(cases, exist_ok=True)
+        for name in os.listdir(os.path.join("tests", "cases")):
+            if name.startswith("workload"):
+                shutil.copyfile(os.path.join("tests", "cases", name), os.path.join(cases, name))
+        shutil.copyfile(args.workload, os.path.join(cases, "workload.hex"))
+
+        # paths in the simulator command are relative to the project's root
+        for name in os.listdir("."):
+            link = os.path.join(folder, name)
+            if name not in ("tests", "build") and not name.startswith(".") and not os.path.lexists(link):
+                os.symlink(os.path.abspath(name), link)
+    files = os.path.abspath(os.path.join(args.out, "files.f"))
     with open(files, "w") as target:
         for path in args.sources:
             target.write(os.path.abspath(path) + "\n")
 
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
-        jobs = [pool.submit(run, args.simulator, files, args.top, seed, rounds, args.out)
+        jobs = [pool.submit(run, args.simulator, files, args.top, seed, rounds, args.out, folder)
                 for rounds in args.rounds for seed in range(1, args.seeds + 1)]
         results = [job.result() for job in jobs]
 
