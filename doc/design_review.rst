@@ -392,6 +392,66 @@ the case names.
      - Each is stated in the specification's list of special cases.
      - unit bench ``rewrite``, ``phase_count``, ``carry_budget``, random run
 
+Eject lane change
+~~~~~~~~~~~~~~~~~
+
+The change of the eject lanes for the full-rate workload (6 credits and
+collection buffers of 6 flits, run record 19) was reviewed against the
+requirements, the specification and the change alone. The review recounted
+the lane's loop from the RTL (six cycles from one pick to the pick that
+reuses its credit) and worked counter widths, one-hot pointers, credit
+conservation, ``host_out`` held off, core resets of 2 to 48 cycles in
+mid-traffic and traffic in the first cycle after reset through a bench of the
+four transit buffers, their pin registers, the switch, the collection and
+``host_out``. No fault of the RTL was found. That bench is now the eject lane
+unit bench (``tb/eject_lane``), which checks on every cycle that each lane's
+credits, flits in flight and held flits add up to the count after reset, that
+no collection slot is written while occupied or popped while empty, and that
+every flit leaves ``host_out`` once and in order. With one or two links
+ejecting at one flit a cycle each lane must keep that rate, which the lanes
+with 4 credits fail (``make bench-eject-lane-catches``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - E1
+     - The specification still gave the spine's cells and area from before
+       the change. The change adds 2,048 flops, 8 clock gates and a wider
+       head select to the spine.
+     - medium
+     - The Floorplan section gives the figures of the changed top's
+       synthesis and placement.
+     - synthesis report, sign-off ``size`` and ``placement``
+   * - E2
+     - The specification still gave the spine's ``clk`` scan chains and shift
+       time from before the change.
+     - medium
+     - The Scan section gives the chain lengths of the changed top.
+     - scan stitching report, ``make check-scan``
+   * - E3
+     - Three or four links eject at one flit a cycle at once. The collection
+       packs at most two flits into a ``host_out`` beat, so each lane runs at
+       2/3 or 1/2 of a flit a cycle with 6 credits as with 4, and the eject
+       queues grow in the transit buffers. The specification did not state
+       this ceiling.
+     - medium
+     - The specification states that the eject lanes share two flits a cycle
+       of ``host_out``, and that the change removes the loss only where one
+       or two links eject at once.
+     - unit bench ``three_links`` and ``four_links`` (each lane at its share
+       of 2 flits a cycle)
+   * - E4
+     - The specification cited run record 19 before it was committed.
+     - low
+     - The record is committed with the change's documents.
+     - ``runs/19-full-rate-count.rst``
+
 Recomputed budgets
 ~~~~~~~~~~~~~~~~~~
 

@@ -156,8 +156,8 @@ not repeat the traffic of the RTL run of the same seed.
      - Node (2, 5) of an 8 x 8 torus in a sustained all-to-all, the other
        nodes being copies of the block (see `Workload`_). The DMA sends to
        all 63 other nodes in the order of the phase schedule. The
-       hop-paired schedule (32 phases of 29 cycles, one message of 14 flits
-       to each destination a round) gets a warm-up of 3,000 cycles with
+       full-rate hop-paired schedule (32 phases of 32 cycles, one message of
+       16 flits to each destination a round) gets a warm-up of 3,000 cycles with
        stalls, 24 rounds without stalls and a window of two rounds. The
        block is then drained and stopped, and the link-balanced schedule
        (64 phases of 25 cycles, 24 flits to each destination a round) runs
@@ -317,6 +317,25 @@ CI and in ``make signoff``, and its catch case runs them on a local queue that
 no longer loads the read pointer on an enqueue to an empty queue
 (``tests/cases/bad_local_queue.patch``).
 
+Eject lane unit bench
+---------------------
+
+``tb/eject_lane`` joins four transit buffers, their partitions' spine pin
+registers, the transit switch, the eject collection and ``host_egress``, and
+sends eject flits into the transit buffers with credits returned 4 cycles
+after each departure. Every cycle it checks that each lane's credits, flits
+in flight, held flits and returning credits add up to the count after reset,
+that no collection slot is written while occupied or popped while empty,
+that the slot pointers stay one-hot, that the transit buffer drops nothing,
+and that each link's flits leave ``host_out`` once and in order. With one or
+two links ejecting at one flit a cycle and ``host_out`` always ready, each
+lane must keep one flit a cycle, and with three or four its share of the two
+flits a beat. Other runs hold ``host_out`` off for 300 cycles under full
+traffic, reset the core for 2 to 48 cycles in mid-traffic, and send in the
+first cycle after reset. ``make bench-eject-lane`` runs them over seeds 1 to
+4 in CI, and its catch case runs them on eject lanes with 4 credits
+(``tests/cases/bad_eject_credits.patch``), which miss one flit a cycle.
+
 Figures
 -------
 
@@ -328,20 +347,20 @@ Figures
      - Meaning
    * - ``flits_per_cycle``
      - ``workload``
-     - flits sent on the four egress links per cycle over the hop-paired
+     - flits sent on the four egress links per cycle over the full-rate
        schedule's window; the goal is 4.0
    * - ``flits_per_cycle_link_balanced``
      - ``workload``
      - the same over the link-balanced schedule's window
    * - ``host_flits_per_cycle``
      - ``workload``, ``host``
-     - host flits accepted per cycle, over the window in ``workload`` (0.950
-       is needed at a phase length of 29) and over the long message in
+     - host flits accepted per cycle, over the window in ``workload`` (0.984
+       is needed at full rate) and over the long message in
        ``host``; sign-off keeps the workload's value. The link-balanced
        window prints it as ``host_flits_per_cycle_link_balanced``.
    * - ``window_start_ns``, ``window_end_ns``
      - ``workload``
-     - the hop-paired window, for the power analysis, and with the suffix
+     - the full-rate window, for the power analysis, and with the suffix
        ``_link_balanced`` the second window
    * - ``transit_latency_cycles``
      - ``latency``
@@ -378,17 +397,19 @@ warm-up ``host_out`` takes every beat. Congestion anywhere in the torus comes ba
 as it would in the real system, because the flits and credits that it
 receives are its own.
 
-The hop-paired schedule of :doc:`spec` (Phase schedule) sends each
-destination's 14 flits as one message, in one phase, on its first link. With
-the neighbours turned about each link, every link of the torus carries 28
-flits in every phase of 29 cycles, apart from two phases in which a Y link
-carries 14 and 42. The link-balanced schedule runs second, from an empty
+The full-rate schedule of :doc:`spec` (Phase schedule) sends each
+destination's 16 flits as one message, in one phase, on its first link. With
+the neighbours turned about each link, every link of the torus carries 32
+flits in every phase of 32 cycles, apart from two phases in which a Y link
+carries 16 and 48, so every slot of the window must be used for 4.0. The link-balanced schedule runs second, from an empty
 block, so that its figure stays in view beside the goal's. Each schedule's
 figure is taken over two rounds after a warm-up of 3,000 cycles and a number
 of rounds without stalls. ``make workload-sweep`` runs the workload over
-seeds 1 to 32 with 1, 4, 8 and 16 rounds (or others) ahead of both windows
-and tabulates both figures. The hop-paired figure stopped falling after 24
-rounds (run record 16), so the bench puts 24 rounds ahead of its window. The
+seeds 1 to 32 with 1 to 48 rounds ahead of both windows and tabulates both
+figures, and ``make workload-sweep-spare-cycle`` does the same with the
+spare-cycle schedule in place of the full-rate one. The spare-cycle figure
+stopped falling after 24 rounds (run record 16), so the bench puts 24 rounds
+ahead of its window. The full-rate figure does not settle (run record 19). The
 link-balanced figure did not settle within 48 rounds, and its window follows
 8 rounds, to keep the run short.
 
@@ -412,9 +433,9 @@ on a torus as seen from one node. Run alone, it prints the flits per round on
 each ingress and egress of the workload node (64 each, of which 28 local on
 each X link).
 
-``model/make_cases.py`` writes the three files in ``tests/cases/``. All are
+``model/make_cases.py`` writes the four files in ``tests/cases/``. All are
 read with ``$readmemh`` and begin with a comment line that names the script.
-It also builds both of the workload's phase schedules, as described in
+It also builds the workload's phase schedules, as described in
 `Workload`_, the link-balanced one by a seeded search, so that the files are
 the same on every run. ``model/phase_load.py`` prints each schedule's load on
 every link and phase for both rules of the other nodes' tables.
@@ -429,7 +450,8 @@ every link and phase for both rules of the other nodes' tables.
        ``NODE`` value, 19:16 ``dest_x``, 23:20 ``dest_y``, 26:24 the ingress
        (0 to 3 a link, 4 the host), 30:28 the exit (0 to 3 a link, 4 the
        host, 5 dropped), 31 a route error
-   * - ``workload.hex``, ``workload_link_balanced.hex``
+   * - ``workload.hex`` (full rate), ``workload_spare_cycle.hex``,
+       ``workload_link_balanced.hex``
      - word 0 ``NODE``, 1 ``PHASE_LEN``, 2 ``PHASE_COUNT``, 3 the length of
        the host sequence; from word 16, 64 phase entries per link; from
        word 272, the host sequence (3:0 ``dest_x``, 7:4 ``dest_y``)

@@ -113,6 +113,31 @@ bench-local-path-catches:
 	    --runs tb/local_path/runs.txt --first-seed 1 --seeds 2 --jobs 4 --out $(CHECKS_OUT)/bad_local_path \
 	    --expect-failures tests/cases/bad_local_queue.expected
 
+# the eject lanes of four partitions through the spine to host_out, with the
+# collection buffers' own invariants
+EJECT_LANE_RTL = rtl/common/clock_gate.sv rtl/common/sram_64x64_2p.sv rtl/partition/transit_buffer.sv \
+	rtl/partition/spine_port.sv rtl/spine/flit_buffer.sv rtl/spine/eject_collection.sv rtl/spine/turn_merge.sv \
+	rtl/spine/transit_switch.sv rtl/spine/host_egress.sv
+EJECT_LANE_BENCH = $(sort $(wildcard sim/macros/*.sv sim/cells/*.sv)) tb/eject_lane/tb_eject_lane.sv
+EJECT_LANE_SEED_COUNT ?= 4
+
+bench-eject-lane:
+	$(BENCH_SEEDS) --sources $(EJECT_LANE_RTL) $(EJECT_LANE_BENCH) --top tb_eject_lane \
+	    --runs tb/eject_lane/runs.txt --first-seed 1 --seeds $(EJECT_LANE_SEED_COUNT) --jobs $(BENCH_JOBS) \
+	    --out $(CHECKS_OUT)/eject_lane
+
+# the same bench on eject lanes with 4 credits, as first planned, which must
+# fall short of one flit a cycle
+bench-eject-lane-catches:
+	rm -rf $(CHECKS_OUT)/bad_eject_credits
+	mkdir -p $(CHECKS_OUT)/bad_eject_credits
+	patch -s -o - rtl/partition/transit_buffer.sv tests/cases/bad_eject_credits.patch \
+	    > $(CHECKS_OUT)/bad_eject_credits/transit_buffer.sv
+	$(BENCH_SEEDS) --sources $(filter-out rtl/partition/transit_buffer.sv,$(EJECT_LANE_RTL)) \
+	    $(CHECKS_OUT)/bad_eject_credits/transit_buffer.sv $(EJECT_LANE_BENCH) --top tb_eject_lane \
+	    --runs tb/eject_lane/runs.txt --first-seed 1 --seeds 2 --jobs 4 --out $(CHECKS_OUT)/bad_eject_lane \
+	    --expect-failures tests/cases/bad_eject_credits.expected
+
 # the own checks on the late change's layouts. Its new flops join one chain of
 # the partition, whose stitching report the change writes.
 ECO_PARTITION_DIR = $(BUILD)/link_partition_eco
@@ -136,11 +161,18 @@ check-eco: $(ECO_PARTITION_DIR)/final.def $(ECO_TOP_DIR)/final.def
 
 # the workload's figures over seeds and rounds of the schedule ahead of the windows
 WORKLOAD_SWEEP_SEEDS ?= 32
-WORKLOAD_SWEEP_ROUNDS ?= 1 4 8 16
+WORKLOAD_SWEEP_ROUNDS ?= 1 4 8 16 24 32 48
 
 workload-sweep:
 	$(PYTHON) scripts/workload_sweep.py --simulator "$(SIMULATE_SINGLE)" --sources $(BENCH_FILES) \
 	    --top tb_shuffle_top --seeds $(WORKLOAD_SWEEP_SEEDS) --rounds $(WORKLOAD_SWEEP_ROUNDS) \
 	    --jobs $(BENCH_JOBS) --out $(CHECKS_OUT)/workload_sweep
 
-.PHONY: workload-sweep
+# the same sweep on the schedule with a spare cycle in each phase
+workload-sweep-spare-cycle:
+	$(PYTHON) scripts/workload_sweep.py --simulator "$(SIMULATE_SINGLE)" --sources $(BENCH_FILES) \
+	    --top tb_shuffle_top --seeds $(WORKLOAD_SWEEP_SEEDS) --rounds $(WORKLOAD_SWEEP_ROUNDS) \
+	    --workload tests/cases/workload_spare_cycle.hex \
+	    --jobs $(BENCH_JOBS) --out $(CHECKS_OUT)/workload_sweep_spare_cycle
+
+.PHONY: workload-sweep workload-sweep-spare-cycle
