@@ -333,7 +333,8 @@ Software bring-up
 2. Read ``ID`` to check the block.
 3. Write ``NODE`` with the node's coordinates and the torus size.
 4. Write ``PHASE_LEN`` and ``PHASE_COUNT``. The all-to-all of
-   :doc:`spec` (Phase schedule) takes 29 and 32 for messages of 14 flits.
+   :doc:`spec` (Phase schedule) takes 29 and 32 for messages of 14 flits,
+   the spare-cycle schedule.
 5. Write the phase table of each link (``PHASE_ENTRY``), one entry per phase.
    Nodes whose ``x + y`` differ in parity from the reference node's take the
    reference tables turned half about a link (offsets negated, ``xp`` with
@@ -368,15 +369,18 @@ The block also relies on the following.
   bench run host, once the local store is full and enqueues and dequeues share
   its port), below the 0.984 that a node injects in an all-to-all at full
   link rate. With messages interleaved as the schedule gives them, the
-  stream sustained 0.950 flits per cycle in the workload run and fell behind
-  at 0.955 (run record 16), so the phase length of the all-to-all keeps one
-  spare cycle a phase.
+  stream sustains the 0.950 flits per cycle of the spare-cycle schedule in the
+  workload run. At full link rate (0.984) the stores fill with the rest of
+  phases that ended short and the stream stops for a while (run records 16
+  and 19), so the phase length of the all-to-all keeps one spare cycle a
+  phase.
 - No more than 257 flits wait for one link. A partition's local queue holds
   253 flits in its store and 4 in staging, and when it is full, the stream
   stops for all links at the next beat that carries a flit for that
   partition.
 - ``host_out`` is taken at full rate. A node ejects 0.984 flits per cycle in
-  an all-to-all, one or two per beat. While ``host_out_tready`` is low,
+  an all-to-all, one or two per beat, and up to two flits a cycle while
+  messages end at the node on two links at once. While ``host_out_tready`` is low,
   ejected flits fill the transit buffers, which then stop the links into this
   node and hold up traffic in the torus.
 
@@ -396,18 +400,18 @@ The points below are open or rest on a thin margin.
      - Risk
      - Record
    * - workload throughput
-     - With the specified schedule (14 flits in phases of 29 cycles) the
-       all-to-all workload moves 3.862 flits per cycle at steady state
-       against 4.0, the bound of that schedule. Over seeds 1 to 32, 24 to 48
-       rounds ahead, the worst seed measures 3.840. The spare cycle of each
-       phase is needed because the host path sustains about 0.95 flits per
-       cycle. A schedule that asks for more, such as release 1.0's 16 flits
-       in 32 cycles, loses a third or more of its slots in recurring rounds
-       (3.38 to 3.49 mean at 8 to 32 rounds ahead, worst 2.37). The
+     - The goal of 4.0 is measured on the full-rate schedule (16 flits in
+       phases of 32 cycles), which does not settle: over seeds 1 to 32 it
+       measures 3.755 in the mean 24 rounds ahead and 3.529 48 rounds ahead,
+       2.5 to 3.9, because every link is loaded to its capacity and a phase
+       that ends short leaves flits in the store for good. With the
+       recommended spare-cycle schedule (14 flits in 29 cycles) the workload
+       moves 3.862 flits per cycle at steady state on every seed, the bound
+       of that schedule. The
        measurement models the half-turned tables on the nodes of the other
        parity; with the same offsets on every node, links carry 0 to 4 times
        their share in a phase, which the bench does not measure.
-     - ``signoff/pending``, run records 08, 11 and 16
+     - ``signoff/pending``, run records 08, 11, 16 and 19
    * - equivalence of the placed partition
      - The flow's equivalence of the placed netlist to the RTL passes only
        with an undefined value of the RTL read as a free choice, at the

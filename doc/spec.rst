@@ -523,7 +523,10 @@ register, the collection buffer, ``eject_credit`` and the partition's credit
 pin register), so the collection buffer of each source holds 6 flits and the
 lane has 6 credits. With 4, as first planned, each eject lane ran at 4 flits
 in 6 cycles, its backlog filled the shared transit buffer, and the link into
-the node ran out of credits (run record 19).
+the node ran out of credits (run record 19). All eject lanes share the two
+flits a cycle that a ``host_out`` beat carries, so where three or four links
+eject at once each lane runs at 2/3 or 1/2 of a flit a cycle, with 6 credits as
+with 4.
 
 The local lane's loop passes at least five clock edges (the spine lane
 register, the partition pin register, the enqueue that frees the staging slot,
@@ -633,15 +636,28 @@ uses the offsets as they are, X links carry 0 to ``4 M`` flits a phase and Y
 links 0 to ``4 M``, and a link's surplus must wait in the transit buffers of
 the nodes ahead.
 
-``PHASE_LEN`` is ``2 M + 1`` with ``M`` = 14, so a phase of 29 cycles holds
-28 flits a link. The spare cycle keeps the host stream at
-63 x 14 / (32 x 29) = 0.950 flits per cycle, which the host path sustained in
-the workload run (run record 16), because each local flit of an X link takes
-two cycles of the local queue's single port. With ``PHASE_LEN`` = ``2 M``
-(0.984) or ``2 M + 1`` at ``M`` = 16 (0.955), the local stores fell behind the
-schedule again and again, and in each such round the links lost a third or
-more of their slots. The schedule therefore moves at most
-4 x 28 / 29 = 3.86 flits per cycle.
+At link rate ``PHASE_LEN`` is ``2 M``, and with ``M`` = 16 a phase of 32
+cycles holds 32 flits a link. This full-rate schedule asks the host stream for
+63 x 16 / 1,024 = 0.984 flits per cycle and leaves no idle slot on any link, so
+it reaches 4.0 flits per cycle only if no slot of a round is lost. The
+workload's goal is measured on it. It does not settle. Every link is loaded
+to exactly its capacity, so a slot lost in one phase is never made up, and a
+phase that ends with budget left keeps the rest of its message in the store
+for good, because each later round sends exactly the budget. As such flits
+build up, a store fills, its partition holds the host stream, and the links
+lose many slots until the phases have sent them. Over seeds 1 to 32 the
+workload measured a mean of 3.755 flits per cycle 24 rounds ahead and 3.529
+48 rounds ahead, between 2.5 and 3.9 (run record 19).
+
+Software should therefore run the spare-cycle schedule, ``PHASE_LEN`` =
+``2 M + 1`` with ``M`` = 14. A phase of 29 cycles holds 28 flits a link, and
+the spare cycle of every phase lets the stores and transit buffers recover
+from a lost slot. It asks the host stream for 0.950 flits per cycle and
+reaches its bound of 4 x 28 / 29 = 3.862 flits per cycle on every one of
+seeds 1 to 32 from 8 rounds on (run record 19), the best steady-state figure
+of the schedules measured. Larger messages with one spare cycle (16 flits in
+33 cycles, 24 in 49, 32 in 65) did not settle, measured before the eject
+lanes were deepened (run record 19).
 
 A link-balanced schedule was also built and is measured by the same
 workload. It has 64 phases of 25 cycles and messages of 24 flits. A
@@ -654,7 +670,7 @@ node on the same offsets, each round then puts at least 384 flits on ``yp``
 and 288 on ``ym`` above 24 a phase, and the built schedule reaches 384 and
 296. Across the half turn the surplus is 192 flits on each Y link. The
 workload measured the hop-paired schedule at 3.86 flits per cycle in steady
-state and the link-balanced one at 2.1 to 3.5 (run record 16), so the
+state and the link-balanced one at 2.1 to 3.5 (run records 16 and 19), so the
 hop-paired schedule is the one specified.
 
 Floorplan
@@ -736,10 +752,11 @@ end-of-line and short markers at the edge of the partition.
 
 The spine holds 64 flits of buffering and lane registers (turn buffers of 16
 flits, collection buffers of 24, 8 lane registers, 2 merge registers, 6
-steering registers and 4 beats of host registers), about 16,900 flops. With
-its other cells it comes to about 22,000 cells, above the 14,000 first
-planned and inside the locked limit of 28,000. Its 6,900 um2 fill 44% of the
-spine's area outside the keep-out.
+steering registers and 4 beats of host registers). Synthesis gives it 31,772
+cells with 15,509 registers (29,142 and 13,445 before the eject lanes were
+deepened), above the 14,000 first planned and within the 1.5 times the locked
+28,000 that sign-off's size check allows. After routing the top holds 51,363
+cells in 9,069 um2 (47,836 and 8,161 um2 before).
 
 Placement
 ~~~~~~~~~
@@ -867,9 +884,9 @@ balanced by length and stitched by placement, so the top has 20 ``scan_in``
 and 20 ``scan_out`` ports. Each chain holds flops of one clock only (the
 spine has 3 ``clk`` chains and 1 ``pclk`` chain), so no shift path crosses
 between the two clock trees. No chain ends on the first stage of a
-synchronizer. A partition chain holds about 2,550 flops and a spine ``clk``
-chain about 4,900, so the spine sets the shift time at about 49 us per load at
-100 MHz.
+synchronizer. A partition chain holds 2,724 or 2,725 flops and a spine ``clk``
+chain 5,139 or 5,140 (4,452 before the eject lanes were deepened), so the
+spine sets the shift time at about 51 us per load at 100 MHz.
 
 Timing budgets
 --------------
