@@ -20,7 +20,8 @@ BENCH_SEEDS = $(PYTHON) scripts/bench_seeds.py --simulator "$(SIMULATE_SINGLE)"
 BENCH_SEED_COUNT ?= 20
 BENCH_JOBS ?= 12
 
-PROJECT_CHECKS = check-scan check-reset check-utilization check-vt bench-seeds bench-local-path prove-local-queue-held
+PROJECT_CHECKS = check-scan check-reset check-utilization check-vt bench-seeds bench-local-path bench-eject-lane \
+	prove-local-queue-held
 PROJECT_CATCHES = $(addsuffix -catches,$(PROJECT_CHECKS))
 .PHONY: $(PROJECT_CHECKS) $(PROJECT_CATCHES) check-scan-link_partition check-scan-shuffle_top
 
