@@ -103,154 +103,155 @@ start = "$build/link_partition/final.def"
 keep = ["outline", "pins", "pin_order", "ports", "placement", "clock_tree"]
 reason = "The late change goes in on the signed-off partition, whose outline, pins and placement the top relies on. The cells let off are the gates and buffers of the old cones, which drive nothing after the change and are removed, the tie cells of spare flops that are all in use, and three cells (_44097_, _44100_, load_slew4578) that the timing repair moved by a site or two beside cells it resized."
 except = [
-    "_29515_", "_29516_", "_29517_", "_29542_", "_29543_", "_29550_", "_29551_", "_30427_",
-    "_30428_", "_30751_", "_30752_", "_30753_", "_30755_", "_30757_", "_30759_", "_30761_",
-    "_30763_", "_30765_", "_30767_", "_30773_", "_30775_", "_30776_", "_30777_", "_30778_",
-    "_30780_", "_30781_", "_30782_", "_30783_", "_30785_", "_30786_", "_30787_", "_30788_",
-    "_30789_", "_30791_", "_34952_", "_34974_", "_34975_", "_34997_", "_34998_", "_35003_",
-    "_35007_", "_35008_", "_35013_", "_35017_", "_35018_", "_35023_", "_35027_", "_35028_",
-    "_35033_", "_35037_", "_35038_", "_35043_", "_35047_", "_35048_", "_35053_", "_35057_",
-    "_35058_", "_35063_", "_35067_", "_35068_", "_35073_", "_35077_", "_35078_", "_35083_",
-    "_35087_", "_35088_", "_35093_", "_35097_", "_35098_", "_35103_", "_35107_", "_35108_",
-    "_35113_", "_35117_", "_35118_", "_35123_", "_35127_", "_35128_", "_35133_", "_35137_",
-    "_35138_", "_35143_", "_35147_", "_35148_", "_35153_", "_35157_", "_35158_", "_35163_",
-    "_35167_", "_35168_", "_35173_", "_35177_", "_35178_", "_35183_", "_35187_", "_35188_",
-    "_35193_", "_35197_", "_35198_", "_35203_", "_35207_", "_35208_", "_35213_", "_35217_",
-    "_35218_", "_35223_", "_35227_", "_35228_", "_35233_", "_35237_", "_35238_", "_35243_",
-    "_35247_", "_35248_", "_35253_", "_35257_", "_35258_", "_35263_", "_35267_", "_35268_",
-    "_35273_", "_35277_", "_35278_", "_35280_", "_35282_", "_35283_", "_35287_", "_35288_",
-    "_35293_", "_35297_", "_35298_", "_35303_", "_35307_", "_35308_", "_35313_", "_35317_",
-    "_35318_", "_35323_", "_35327_", "_35328_", "_35333_", "_35337_", "_35338_", "_35343_",
-    "_35347_", "_35348_", "_35353_", "_35357_", "_35358_", "_35363_", "_35367_", "_35368_",
-    "_35373_", "_35377_", "_35378_", "_35383_", "_35387_", "_35388_", "_35393_", "_35397_",
-    "_35398_", "_35403_", "_35407_", "_35408_", "_35413_", "_35417_", "_35418_", "_35423_",
-    "_35427_", "_35428_", "_35433_", "_35437_", "_35438_", "_35443_", "_35444_", "_35445_",
-    "_35447_", "_35448_", "_35451_", "_35452_", "_35453_", "_35454_", "_35455_", "_35457_",
-    "_35458_", "_35463_", "_35467_", "_35468_", "_35473_", "_35477_", "_35478_", "_35483_",
-    "_35487_", "_35488_", "_35493_", "_35497_", "_35498_", "_35503_", "_35507_", "_35508_",
-    "_35513_", "_35517_", "_35518_", "_35523_", "_35527_", "_35528_", "_35533_", "_35537_",
-    "_35538_", "_35543_", "_35547_", "_35548_", "_35553_", "_35557_", "_35558_", "_35563_",
-    "_35567_", "_35568_", "_35573_", "_35577_", "_35578_", "_35583_", "_35587_", "_35588_",
-    "_35593_", "_35597_", "_35598_", "_35603_", "_35607_", "_35608_", "_35613_", "_35617_",
-    "_35618_", "_35623_", "_35627_", "_35628_", "_35633_", "_35637_", "_35638_", "_35643_",
-    "_35647_", "_35648_", "_35653_", "_35657_", "_35658_", "_35663_", "_35667_", "_35668_",
-    "_35673_", "_35677_", "_35678_", "_35683_", "_35687_", "_35688_", "_35693_", "_35697_",
-    "_35698_", "_35703_", "_35707_", "_35708_", "_35713_", "_35717_", "_35718_", "_35723_",
-    "_35727_", "_35728_", "_35733_", "_35737_", "_35738_", "_35743_", "_35747_", "_35748_",
-    "_35753_", "_35757_", "_35758_", "_35763_", "_35767_", "_35768_", "_35773_", "_35777_",
-    "_35778_", "_35783_", "_35787_", "_35788_", "_35793_", "_35797_", "_35798_", "_35803_",
-    "_35807_", "_35808_", "_35813_", "_35817_", "_35818_", "_35823_", "_35827_", "_35828_",
-    "_35833_", "_35837_", "_35838_", "_35843_", "_35847_", "_35848_", "_35853_", "_35857_",
-    "_35858_", "_35863_", "_35867_", "_35868_", "_35873_", "_35877_", "_35878_", "_35883_",
-    "_35887_", "_35888_", "_35893_", "_35897_", "_35898_", "_35903_", "_35907_", "_35908_",
-    "_35913_", "_35917_", "_35918_", "_35923_", "_35927_", "_35928_", "_35933_", "_35937_",
-    "_35938_", "_35943_", "_35947_", "_35948_", "_35953_", "_35957_", "_35958_", "_35963_",
-    "_35967_", "_35968_", "_35973_", "_35977_", "_35978_", "_35983_", "_35987_", "_35988_",
-    "_35993_", "_35997_", "_35998_", "_36003_", "_36007_", "_36008_", "_36013_", "_36017_",
-    "_36018_", "_36023_", "_36027_", "_36028_", "_36033_", "_36037_", "_36038_", "_36043_",
-    "_36047_", "_36048_", "_36053_", "_36057_", "_36058_", "_36063_", "_36067_", "_36068_",
-    "_36073_", "_36077_", "_36078_", "_36083_", "_36087_", "_36088_", "_36093_", "_36097_",
-    "_36098_", "_36103_", "_36107_", "_36108_", "_36113_", "_36117_", "_36118_", "_36123_",
-    "_36127_", "_36128_", "_36133_", "_36137_", "_36138_", "_36143_", "_36147_", "_36148_",
-    "_36153_", "_36157_", "_36158_", "_36163_", "_36167_", "_36168_", "_36173_", "_36177_",
-    "_36178_", "_36183_", "_36187_", "_36188_", "_36193_", "_36197_", "_36198_", "_36203_",
-    "_36207_", "_36208_", "_36213_", "_36217_", "_36218_", "_36223_", "_36227_", "_36228_",
-    "_36233_", "_36237_", "_36238_", "_36243_", "_36247_", "_36248_", "_36253_", "_36257_",
-    "_36258_", "_36263_", "_36267_", "_36268_", "_36273_", "_36277_", "_36278_", "_36283_",
-    "_36287_", "_36288_", "_36293_", "_36297_", "_36298_", "_36303_", "_36307_", "_36308_",
-    "_36313_", "_36317_", "_36318_", "_36323_", "_36327_", "_36328_", "_36333_", "_36337_",
-    "_36338_", "_36343_", "_36347_", "_36348_", "_36353_", "_36357_", "_36358_", "_36363_",
-    "_36367_", "_36368_", "_36373_", "_36377_", "_36378_", "_36383_", "_36387_", "_36388_",
-    "_36393_", "_36397_", "_36398_", "_36403_", "_36407_", "_36408_", "_36413_", "_36417_",
-    "_36418_", "_36423_", "_36427_", "_36428_", "_36433_", "_36437_", "_36438_", "_36443_",
-    "_36447_", "_36448_", "_36453_", "_36457_", "_36458_", "_36463_", "_36467_", "_36468_",
-    "_36473_", "_36477_", "_36478_", "_36483_", "_36487_", "_36488_", "_36493_", "_36497_",
-    "_36498_", "_36503_", "_36507_", "_36508_", "_36513_", "_36517_", "_36518_", "_36523_",
-    "_36527_", "_36528_", "_36533_", "_36537_", "_36538_", "_36543_", "_36547_", "_36548_",
-    "_36553_", "_36557_", "_36558_", "_36563_", "_36567_", "_36568_", "_36573_", "_36577_",
-    "_36578_", "_36583_", "_36587_", "_36588_", "_36593_", "_36597_", "_36598_", "_36603_",
-    "_36607_", "_36608_", "_36613_", "_36617_", "_36618_", "_36623_", "_36627_", "_36628_",
-    "_36633_", "_36637_", "_36638_", "_36643_", "_36647_", "_36648_", "_36653_", "_36657_",
-    "_36658_", "_36663_", "_36667_", "_36668_", "_36673_", "_36677_", "_36678_", "_36683_",
-    "_36687_", "_36688_", "_36693_", "_36697_", "_36698_", "_36703_", "_36707_", "_36708_",
-    "_36710_", "_36712_", "_36713_", "_36717_", "_36718_", "_36720_", "_36722_", "_36723_",
-    "_36727_", "_36728_", "_36733_", "_36737_", "_36738_", "_36743_", "_36747_", "_36748_",
-    "_36753_", "_36757_", "_36758_", "_36763_", "_36767_", "_36768_", "_36773_", "_36777_",
-    "_36778_", "_36783_", "_36787_", "_36788_", "_36793_", "_36797_", "_36798_", "_36803_",
-    "_36807_", "_36808_", "_36813_", "_36817_", "_36818_", "_36823_", "_36827_", "_36828_",
-    "_36833_", "_36837_", "_36838_", "_36843_", "_36847_", "_36848_", "_36853_", "_36857_",
-    "_36858_", "_36863_", "_36867_", "_36868_", "_36873_", "_36874_", "_36875_", "_36877_",
-    "_36878_", "_36881_", "_36882_", "_36883_", "_36887_", "_36888_", "_36891_", "_36892_",
-    "_36893_", "_36894_", "_36895_", "_36897_", "_36898_", "_36903_", "_36907_", "_36908_",
-    "_36913_", "_36917_", "_36918_", "_36923_", "_36927_", "_36928_", "_36933_", "_36937_",
-    "_36938_", "_36943_", "_36947_", "_36948_", "_36953_", "_36957_", "_36958_", "_36963_",
-    "_36967_", "_36968_", "_36973_", "_36977_", "_36978_", "_36983_", "_36987_", "_36988_",
-    "_36993_", "_36997_", "_36998_", "_37003_", "_37007_", "_37008_", "_37013_", "_37017_",
-    "_37018_", "_37023_", "_37027_", "_37028_", "_37033_", "_37037_", "_37038_", "_37043_",
-    "_37047_", "_37048_", "_37053_", "_37057_", "_37058_", "_37063_", "_37067_", "_37068_",
-    "_37073_", "_37077_", "_37078_", "_37083_", "_37087_", "_37088_", "_37093_", "_37097_",
-    "_37098_", "_37103_", "_37107_", "_37108_", "_37113_", "_37117_", "_37118_", "_37123_",
-    "_37127_", "_37128_", "_37133_", "_37137_", "_37138_", "_37143_", "_37147_", "_37148_",
-    "_37153_", "_37157_", "_37158_", "_37163_", "_37167_", "_37168_", "_37173_", "_37177_",
-    "_37178_", "_37183_", "_37187_", "_37188_", "_37193_", "_37197_", "_37198_", "_37203_",
-    "_37207_", "_37208_", "_37213_", "_37217_", "_37218_", "_37223_", "_37227_", "_37228_",
-    "_37233_", "_37237_", "_37238_", "_37243_", "_37247_", "_37248_", "_37253_", "_37257_",
-    "_37258_", "_37263_", "_37267_", "_37268_", "_37273_", "_37277_", "_37278_", "_37283_",
-    "_37287_", "_37288_", "_37293_", "_37297_", "_37298_", "_37303_", "_37307_", "_37308_",
-    "_37313_", "_37317_", "_37318_", "_37323_", "_37327_", "_37328_", "_37333_", "_37337_",
-    "_37338_", "_37343_", "_37347_", "_37348_", "_37353_", "_37357_", "_37358_", "_37363_",
-    "_37367_", "_37368_", "_37373_", "_37377_", "_37378_", "_37383_", "_37387_", "_37388_",
-    "_37393_", "_37397_", "_37398_", "_37403_", "_37407_", "_37408_", "_37413_", "_37417_",
-    "_37418_", "_37423_", "_37427_", "_37428_", "_37433_", "_37437_", "_37438_", "_37443_",
-    "_37447_", "_37448_", "_37453_", "_37457_", "_37458_", "_37463_", "_37467_", "_37468_",
-    "_37473_", "_37477_", "_37478_", "_37483_", "_37487_", "_37488_", "_37493_", "_37497_",
-    "_37498_", "_37503_", "_37507_", "_37508_", "_37513_", "_37517_", "_37518_", "_37523_",
-    "_37527_", "_37528_", "_37533_", "_37537_", "_37538_", "_37543_", "_37547_", "_37548_",
-    "_37550_", "_37551_", "_37552_", "_37554_", "_37555_", "_37556_", "_37557_", "_37558_",
-    "_37559_", "_37562_", "_37564_", "_37566_", "_37568_", "_37570_", "_37572_", "_37574_",
-    "_38347_", "_38348_", "_38349_", "_38350_", "_38351_", "_38352_", "_38354_", "_38356_",
-    "_38358_", "_38360_", "_38362_", "_38364_", "_38366_", "_38624_", "_38626_", "_38627_",
-    "_38628_", "_38629_", "_38630_", "_38631_", "_38632_", "_40264_", "_40266_", "_40326_",
+    "_29521_", "_29540_", "_29541_", "_29542_", "_29546_", "_30582_", "_30583_", "_30755_",
+    "_30756_", "_30757_", "_30758_", "_30759_", "_30760_", "_30761_", "_30762_", "_30763_",
+    "_30764_", "_30766_", "_30772_", "_30773_", "_30774_", "_30775_", "_30777_", "_30778_",
+    "_30779_", "_30780_", "_30781_", "_30784_", "_30787_", "_30790_", "_30791_", "_30792_",
+    "_30793_", "_30794_", "_30795_", "_30796_", "_30798_", "_30799_", "_30800_", "_30802_",
+    "_31381_", "_31384_", "_31402_", "_34968_", "_34991_", "_35013_", "_35014_", "_35019_",
+    "_35023_", "_35024_", "_35029_", "_35033_", "_35034_", "_35039_", "_35043_", "_35044_",
+    "_35049_", "_35053_", "_35054_", "_35059_", "_35063_", "_35064_", "_35069_", "_35073_",
+    "_35074_", "_35079_", "_35083_", "_35084_", "_35089_", "_35093_", "_35094_", "_35099_",
+    "_35103_", "_35104_", "_35109_", "_35113_", "_35114_", "_35119_", "_35123_", "_35124_",
+    "_35129_", "_35133_", "_35134_", "_35139_", "_35143_", "_35144_", "_35149_", "_35153_",
+    "_35154_", "_35159_", "_35163_", "_35164_", "_35169_", "_35173_", "_35174_", "_35179_",
+    "_35183_", "_35184_", "_35189_", "_35193_", "_35194_", "_35199_", "_35203_", "_35204_",
+    "_35209_", "_35213_", "_35214_", "_35219_", "_35223_", "_35224_", "_35229_", "_35233_",
+    "_35234_", "_35239_", "_35243_", "_35244_", "_35249_", "_35253_", "_35254_", "_35259_",
+    "_35263_", "_35264_", "_35269_", "_35273_", "_35274_", "_35279_", "_35283_", "_35284_",
+    "_35289_", "_35293_", "_35294_", "_35299_", "_35300_", "_35302_", "_35303_", "_35304_",
+    "_35309_", "_35313_", "_35314_", "_35319_", "_35323_", "_35324_", "_35329_", "_35333_",
+    "_35334_", "_35339_", "_35343_", "_35344_", "_35349_", "_35353_", "_35354_", "_35359_",
+    "_35363_", "_35364_", "_35369_", "_35373_", "_35374_", "_35379_", "_35383_", "_35384_",
+    "_35389_", "_35393_", "_35394_", "_35399_", "_35403_", "_35404_", "_35409_", "_35413_",
+    "_35414_", "_35419_", "_35423_", "_35424_", "_35429_", "_35433_", "_35434_", "_35439_",
+    "_35443_", "_35444_", "_35449_", "_35453_", "_35454_", "_35456_", "_35458_", "_35459_",
+    "_35463_", "_35464_", "_35466_", "_35468_", "_35469_", "_35470_", "_35472_", "_35473_",
+    "_35474_", "_35479_", "_35483_", "_35484_", "_35489_", "_35493_", "_35494_", "_35499_",
+    "_35503_", "_35504_", "_35509_", "_35513_", "_35514_", "_35519_", "_35523_", "_35524_",
+    "_35529_", "_35533_", "_35534_", "_35539_", "_35543_", "_35544_", "_35549_", "_35553_",
+    "_35554_", "_35559_", "_35563_", "_35564_", "_35569_", "_35573_", "_35574_", "_35579_",
+    "_35583_", "_35584_", "_35589_", "_35593_", "_35594_", "_35599_", "_35603_", "_35604_",
+    "_35609_", "_35613_", "_35614_", "_35619_", "_35623_", "_35624_", "_35629_", "_35633_",
+    "_35634_", "_35639_", "_35643_", "_35644_", "_35649_", "_35653_", "_35654_", "_35659_",
+    "_35663_", "_35664_", "_35669_", "_35673_", "_35674_", "_35679_", "_35683_", "_35684_",
+    "_35689_", "_35693_", "_35694_", "_35699_", "_35703_", "_35704_", "_35709_", "_35713_",
+    "_35714_", "_35719_", "_35723_", "_35724_", "_35729_", "_35733_", "_35734_", "_35739_",
+    "_35743_", "_35744_", "_35749_", "_35753_", "_35754_", "_35759_", "_35763_", "_35764_",
+    "_35769_", "_35773_", "_35774_", "_35779_", "_35783_", "_35784_", "_35789_", "_35793_",
+    "_35794_", "_35799_", "_35803_", "_35804_", "_35809_", "_35813_", "_35814_", "_35819_",
+    "_35823_", "_35824_", "_35829_", "_35833_", "_35834_", "_35839_", "_35843_", "_35844_",
+    "_35849_", "_35853_", "_35854_", "_35859_", "_35863_", "_35864_", "_35869_", "_35873_",
+    "_35874_", "_35879_", "_35883_", "_35884_", "_35889_", "_35893_", "_35894_", "_35899_",
+    "_35903_", "_35904_", "_35909_", "_35913_", "_35914_", "_35919_", "_35923_", "_35924_",
+    "_35929_", "_35933_", "_35934_", "_35939_", "_35943_", "_35944_", "_35949_", "_35953_",
+    "_35954_", "_35959_", "_35963_", "_35964_", "_35969_", "_35973_", "_35974_", "_35979_",
+    "_35983_", "_35984_", "_35989_", "_35993_", "_35994_", "_35999_", "_36003_", "_36004_",
+    "_36009_", "_36013_", "_36014_", "_36019_", "_36023_", "_36024_", "_36029_", "_36033_",
+    "_36034_", "_36039_", "_36043_", "_36044_", "_36049_", "_36053_", "_36054_", "_36059_",
+    "_36063_", "_36064_", "_36069_", "_36073_", "_36074_", "_36079_", "_36083_", "_36084_",
+    "_36089_", "_36093_", "_36094_", "_36099_", "_36103_", "_36104_", "_36109_", "_36113_",
+    "_36114_", "_36119_", "_36123_", "_36124_", "_36129_", "_36133_", "_36134_", "_36139_",
+    "_36143_", "_36144_", "_36149_", "_36153_", "_36154_", "_36159_", "_36163_", "_36164_",
+    "_36169_", "_36173_", "_36174_", "_36179_", "_36183_", "_36184_", "_36189_", "_36193_",
+    "_36194_", "_36199_", "_36203_", "_36204_", "_36209_", "_36213_", "_36214_", "_36219_",
+    "_36223_", "_36224_", "_36229_", "_36233_", "_36234_", "_36239_", "_36243_", "_36244_",
+    "_36249_", "_36253_", "_36254_", "_36259_", "_36263_", "_36264_", "_36269_", "_36273_",
+    "_36274_", "_36279_", "_36283_", "_36284_", "_36289_", "_36293_", "_36294_", "_36299_",
+    "_36303_", "_36304_", "_36309_", "_36313_", "_36314_", "_36319_", "_36323_", "_36324_",
+    "_36329_", "_36333_", "_36334_", "_36339_", "_36343_", "_36344_", "_36349_", "_36353_",
+    "_36354_", "_36359_", "_36363_", "_36364_", "_36369_", "_36373_", "_36374_", "_36379_",
+    "_36383_", "_36384_", "_36389_", "_36393_", "_36394_", "_36399_", "_36403_", "_36404_",
+    "_36409_", "_36413_", "_36414_", "_36419_", "_36423_", "_36424_", "_36429_", "_36433_",
+    "_36434_", "_36439_", "_36443_", "_36444_", "_36449_", "_36453_", "_36454_", "_36459_",
+    "_36463_", "_36464_", "_36469_", "_36473_", "_36474_", "_36479_", "_36483_", "_36484_",
+    "_36489_", "_36493_", "_36494_", "_36499_", "_36503_", "_36504_", "_36509_", "_36513_",
+    "_36514_", "_36519_", "_36523_", "_36524_", "_36529_", "_36533_", "_36534_", "_36539_",
+    "_36543_", "_36544_", "_36549_", "_36553_", "_36554_", "_36559_", "_36563_", "_36564_",
+    "_36569_", "_36573_", "_36574_", "_36579_", "_36583_", "_36584_", "_36589_", "_36593_",
+    "_36594_", "_36599_", "_36603_", "_36604_", "_36609_", "_36613_", "_36614_", "_36619_",
+    "_36623_", "_36624_", "_36629_", "_36633_", "_36634_", "_36639_", "_36643_", "_36644_",
+    "_36649_", "_36653_", "_36654_", "_36659_", "_36663_", "_36664_", "_36669_", "_36673_",
+    "_36674_", "_36679_", "_36683_", "_36684_", "_36689_", "_36693_", "_36694_", "_36699_",
+    "_36703_", "_36704_", "_36709_", "_36713_", "_36714_", "_36719_", "_36723_", "_36724_",
+    "_36729_", "_36730_", "_36732_", "_36733_", "_36734_", "_36739_", "_36740_", "_36742_",
+    "_36743_", "_36744_", "_36749_", "_36753_", "_36754_", "_36759_", "_36763_", "_36764_",
+    "_36769_", "_36773_", "_36774_", "_36779_", "_36783_", "_36784_", "_36789_", "_36793_",
+    "_36794_", "_36799_", "_36803_", "_36804_", "_36809_", "_36813_", "_36814_", "_36819_",
+    "_36823_", "_36824_", "_36829_", "_36833_", "_36834_", "_36839_", "_36843_", "_36844_",
+    "_36849_", "_36853_", "_36854_", "_36859_", "_36863_", "_36864_", "_36869_", "_36873_",
+    "_36874_", "_36879_", "_36883_", "_36884_", "_36886_", "_36888_", "_36889_", "_36893_",
+    "_36894_", "_36899_", "_36900_", "_36902_", "_36903_", "_36904_", "_36906_", "_36908_",
+    "_36909_", "_36910_", "_36912_", "_36913_", "_36914_", "_36919_", "_36923_", "_36924_",
+    "_36929_", "_36933_", "_36934_", "_36939_", "_36943_", "_36944_", "_36949_", "_36953_",
+    "_36954_", "_36959_", "_36963_", "_36964_", "_36969_", "_36973_", "_36974_", "_36979_",
+    "_36983_", "_36984_", "_36989_", "_36993_", "_36994_", "_36999_", "_37003_", "_37004_",
+    "_37009_", "_37013_", "_37014_", "_37019_", "_37023_", "_37024_", "_37029_", "_37033_",
+    "_37034_", "_37039_", "_37043_", "_37044_", "_37049_", "_37053_", "_37054_", "_37059_",
+    "_37063_", "_37064_", "_37069_", "_37073_", "_37074_", "_37079_", "_37083_", "_37084_",
+    "_37089_", "_37093_", "_37094_", "_37099_", "_37103_", "_37104_", "_37109_", "_37113_",
+    "_37114_", "_37119_", "_37123_", "_37124_", "_37129_", "_37133_", "_37134_", "_37139_",
+    "_37143_", "_37144_", "_37149_", "_37153_", "_37154_", "_37159_", "_37163_", "_37164_",
+    "_37169_", "_37173_", "_37174_", "_37179_", "_37183_", "_37184_", "_37189_", "_37193_",
+    "_37194_", "_37199_", "_37203_", "_37204_", "_37209_", "_37213_", "_37214_", "_37219_",
+    "_37223_", "_37224_", "_37229_", "_37233_", "_37234_", "_37239_", "_37243_", "_37244_",
+    "_37249_", "_37253_", "_37254_", "_37259_", "_37263_", "_37264_", "_37269_", "_37273_",
+    "_37274_", "_37279_", "_37283_", "_37284_", "_37289_", "_37293_", "_37294_", "_37299_",
+    "_37303_", "_37304_", "_37309_", "_37313_", "_37314_", "_37319_", "_37323_", "_37324_",
+    "_37329_", "_37333_", "_37334_", "_37339_", "_37343_", "_37344_", "_37349_", "_37353_",
+    "_37354_", "_37359_", "_37363_", "_37364_", "_37369_", "_37373_", "_37374_", "_37379_",
+    "_37383_", "_37384_", "_37389_", "_37393_", "_37394_", "_37399_", "_37403_", "_37404_",
+    "_37409_", "_37413_", "_37414_", "_37419_", "_37423_", "_37424_", "_37429_", "_37433_",
+    "_37434_", "_37439_", "_37443_", "_37444_", "_37449_", "_37453_", "_37454_", "_37459_",
+    "_37463_", "_37464_", "_37469_", "_37473_", "_37474_", "_37479_", "_37483_", "_37484_",
+    "_37489_", "_37493_", "_37494_", "_37499_", "_37503_", "_37504_", "_37509_", "_37513_",
+    "_37514_", "_37519_", "_37523_", "_37524_", "_37529_", "_37533_", "_37534_", "_37539_",
+    "_37543_", "_37544_", "_37549_", "_37553_", "_37554_", "_37559_", "_37563_", "_37564_",
+    "_37567_", "_37568_", "_37569_", "_37570_", "_37571_", "_37572_", "_37573_", "_37574_",
+    "_37575_", "_37577_", "_37579_", "_37581_", "_37583_", "_37585_", "_37587_", "_38362_",
+    "_38363_", "_38364_", "_38365_", "_38366_", "_38368_", "_38370_", "_38372_", "_38374_",
+    "_38376_", "_38378_", "_38636_", "_38637_", "_38638_", "_38639_", "_38640_", "_38641_",
+    "_38642_", "_38643_", "_38644_", "_40238_", "_40239_", "_40284_", "_40285_", "_40286_",
+    "_40287_", "_40288_", "_40289_", "_40290_", "_40291_", "_40292_", "_40293_", "_40302_",
+    "_40303_", "_40304_", "_40305_", "_40306_", "_40307_", "_40308_", "_40309_", "_40310_",
+    "_40311_", "_40312_", "_40313_", "_40314_", "_40315_", "_40316_", "_40317_", "_40318_",
+    "_40319_", "_40320_", "_40321_", "_40322_", "_40323_", "_40324_", "_40325_", "_40326_",
     "_40327_", "_40328_", "_40329_", "_40330_", "_40331_", "_40332_", "_40333_", "_40334_",
-    "_40345_", "_40346_", "_40347_", "_40348_", "_40350_", "_40352_", "_40354_", "_40356_",
-    "_40358_", "_40360_", "_40362_", "_41644_", "_43443_", "_43444_", "_43445_", "_43447_",
-    "_43448_", "_43449_", "_43452_", "_43455_", "_43457_", "_43460_", "_43462_", "_43463_",
-    "_43469_", "_43470_", "_43471_", "_43472_", "_43479_", "_43483_", "_43506_", "_43511_",
-    "_43513_", "_43514_", "_43515_", "_43516_", "_43517_", "_43518_", "_43525_", "_43526_",
-    "_43527_", "_43529_", "_43530_", "_43534_", "_43537_", "_43538_", "_43539_", "_43540_",
-    "_43541_", "_43545_", "_43546_", "_43551_", "_43552_", "_43553_", "_43557_", "_43558_",
-    "_43559_", "_43566_", "_43571_", "_43572_", "_43573_", "_43574_", "_43575_", "_43579_",
-    "_43584_", "_43585_", "_43587_", "_43588_", "_43589_", "_43590_", "_43596_", "_43597_",
-    "_43598_", "_43599_", "_43606_", "_43609_", "_43611_", "_43613_", "_43624_", "_43625_",
-    "_43626_", "_43631_", "_43632_", "_43633_", "_43649_", "_43651_", "_43652_", "_43656_",
-    "_43657_", "_43659_", "_43661_", "_43667_", "_43668_", "_43669_", "_43678_", "_43679_",
-    "_43681_", "_43682_", "_43769_", "_43770_", "_43771_", "_43772_", "_43773_", "_43776_",
-    "_43777_", "_43778_", "_43784_", "_43785_", "_43786_", "_43787_", "_43788_", "_43789_",
-    "_43790_", "_43791_", "_43792_", "_43793_", "_43796_", "_43797_", "_43798_", "_43799_",
-    "_43800_", "_43801_", "_43802_", "_43803_", "_43804_", "_43805_", "_43806_", "_43808_",
-    "_43809_", "_43810_", "_43811_", "_43812_", "_43813_", "_43814_", "_43815_", "_43816_",
-    "_43818_", "_43819_", "_43820_", "_43821_", "_43822_", "_43823_", "_43826_", "_43829_",
-    "_43831_", "_43834_", "_43835_", "_43836_", "_43838_", "_43839_", "_43841_", "_43842_",
-    "_43843_", "_43847_", "_43849_", "_43850_", "_43852_", "_43853_", "_43854_", "_43855_",
-    "_43865_", "_43871_", "_43872_", "_43873_", "_43878_", "_43879_", "_43881_", "_43882_",
-    "_43883_", "_43884_", "_43891_", "_43892_", "_43907_", "_43908_", "_43909_", "_43910_",
-    "_43911_", "_43912_", "_43913_", "_44070_", "_44071_", "_44079_", "_44081_", "_44082_",
-    "_44083_", "_44084_", "_44085_", "_44086_", "_44087_", "_44088_", "_44097_", "_44100_",
-    "_44111_", "_44112_", "_44113_", "_44114_", "_44115_", "_44118_", "_44119_", "_44120_",
-    "_44122_", "_44123_", "_44124_", "_44130_", "_44131_", "_44132_", "_44134_", "_44135_",
-    "_44136_", "_44139_", "_44140_", "_44141_", "_44216_", "_44224_", "_44225_", "_44227_",
-    "_44228_", "_44229_", "_44230_", "_44231_", "_44483_", "_44484_", "_44485_", "_44523_",
-    "_44524_", "_44525_", "_44526_", "_44527_", "_44528_", "_44529_", "_44531_", "_44532_",
-    "_44533_", "_44534_", "_44537_", "_44538_", "_44542_", "_44543_", "_44544_", "_44545_",
-    "_44546_", "_44552_", "_44700_", "_44730_", "_44733_", "_44734_", "_44735_", "_44750_",
-    "_45709_", "load_slew4578", "rebuffer1708", "rebuffer1710", "rebuffer1711", "rebuffer1712", "rebuffer1714", "rebuffer1715",
-    "rebuffer1716", "rebuffer1718", "rebuffer1720", "rebuffer1721", "rebuffer1722", "rebuffer1725", "rebuffer1726", "rebuffer1727",
-    "rebuffer1728", "rebuffer1729", "rebuffer1730", "rebuffer1734", "rebuffer1735", "rebuffer1736", "rebuffer1737", "rebuffer1738",
-    "rebuffer1739", "rebuffer1740", "rebuffer1741", "rebuffer1742", "rebuffer1743", "rebuffer1744", "rebuffer1745", "rebuffer1747",
-    "rebuffer1748", "rebuffer1749", "rebuffer1750", "rebuffer1754", "rebuffer1890", "rebuffer2099", "rebuffer2100", "rebuffer2133",
-    "rebuffer2134", "rebuffer2135", "rebuffer2218", "rebuffer2219", "rebuffer2551", "rebuffer508", "rebuffer511", "rebuffer5490",
-    "rebuffer5503", "remap5539", "remap5540", "remap5551", "remap5571", "remap5584", "remap5585", "remap5586",
-    "remap5590", "spare_tie_0", "spare_tie_2", "spare_tie_4",
+    "_40335_", "_40336_", "_40337_", "_40338_", "_43324_", "_43325_", "_43328_", "_43329_",
+    "_43330_", "_43332_", "_43333_", "_43334_", "_43336_", "_43337_", "_43339_", "_43344_",
+    "_43348_", "_43352_", "_43353_", "_43356_", "_43365_", "_43372_", "_43373_", "_43375_",
+    "_43376_", "_43377_", "_43378_", "_43379_", "_43380_", "_43383_", "_43385_", "_43399_",
+    "_43400_", "_43401_", "_43403_", "_43404_", "_43413_", "_43415_", "_43416_", "_43417_",
+    "_43423_", "_43425_", "_43436_", "_43437_", "_43438_", "_43439_", "_43444_", "_43452_",
+    "_43455_", "_43456_", "_43457_", "_43465_", "_43468_", "_43472_", "_43473_", "_43474_",
+    "_43475_", "_43483_", "_43484_", "_43485_", "_43486_", "_43489_", "_43490_", "_43491_",
+    "_43493_", "_43497_", "_43498_", "_43508_", "_43509_", "_43511_", "_43512_", "_43513_",
+    "_43514_", "_43517_", "_43518_", "_43530_", "_43531_", "_43532_", "_43540_", "_43542_",
+    "_43609_", "_43610_", "_43632_", "_43633_", "_43634_", "_43642_", "_43643_", "_43644_",
+    "_43645_", "_43649_", "_43650_", "_43651_", "_43652_", "_43653_", "_43654_", "_43655_",
+    "_43656_", "_43657_", "_43658_", "_43659_", "_43660_", "_43661_", "_43665_", "_43667_",
+    "_43668_", "_43669_", "_43672_", "_43673_", "_43674_", "_43676_", "_43677_", "_43678_",
+    "_43686_", "_43687_", "_43688_", "_43692_", "_43694_", "_43698_", "_43700_", "_43701_",
+    "_43702_", "_43703_", "_43706_", "_43707_", "_43708_", "_43709_", "_43710_", "_43715_",
+    "_43716_", "_43721_", "_43723_", "_43724_", "_43725_", "_43726_", "_43727_", "_43731_",
+    "_43734_", "_43735_", "_43736_", "_43737_", "_43743_", "_43745_", "_43746_", "_43753_",
+    "_43754_", "_43766_", "_43768_", "_43769_", "_43770_", "_43771_", "_43945_", "_43946_",
+    "_43947_", "_43948_", "_43949_", "_43950_", "_43951_", "_43952_", "_43953_", "_43954_",
+    "_43955_", "_43956_", "_43957_", "_43958_", "_43959_", "_43960_", "_43961_", "_43962_",
+    "_43963_", "_43964_", "_43981_", "_43985_", "_43986_", "_43987_", "_43991_", "_43992_",
+    "_43993_", "_43994_", "_44003_", "_44004_", "_44005_", "_44008_", "_44009_", "_44092_",
+    "_44094_", "_44095_", "_44096_", "_44097_", "_44098_", "_44099_", "_44362_", "_44387_",
+    "_44388_", "_44389_", "_44390_", "_44391_", "_44392_", "_44393_", "_44394_", "_44403_",
+    "_44404_", "_44405_", "_44409_", "_44410_", "_44411_", "_44412_", "_44413_", "_44414_",
+    "_44418_", "_44564_", "_44565_", "_44704_", "_44726_", "load_slew4789", "rebuffer1908", "rebuffer1910",
+    "rebuffer1913", "rebuffer1914", "rebuffer1915", "rebuffer1917", "rebuffer1919", "rebuffer1920", "rebuffer1923", "rebuffer1924",
+    "rebuffer1925", "rebuffer1928", "rebuffer1929", "rebuffer1930", "rebuffer1931", "rebuffer1932", "rebuffer1933", "rebuffer1934",
+    "rebuffer1935", "rebuffer1936", "rebuffer1937", "rebuffer1938", "rebuffer1939", "rebuffer1940", "rebuffer1943", "rebuffer1944",
+    "rebuffer1945", "rebuffer1946", "rebuffer1947", "rebuffer1948", "rebuffer1949", "rebuffer1950", "rebuffer1951", "rebuffer1952",
+    "rebuffer1953", "rebuffer1954", "rebuffer1956", "rebuffer2074", "rebuffer2076", "rebuffer2079", "rebuffer2247", "rebuffer2248",
+    "rebuffer2253", "rebuffer2254", "rebuffer2660", "rebuffer2661", "rebuffer2666", "rebuffer2686", "rebuffer2718", "rebuffer4804",
+    "rebuffer4805", "rebuffer4806", "rebuffer4807", "rebuffer4808", "rebuffer4809", "rebuffer4810", "rebuffer4825", "remap5387",
+    "remap5418", "remap5424", "remap5436", "spare_tie_1", "spare_tie_3", "spare_tie_5",
 ]
 
 # the size of the change, bounded about a tenth above this patch so that a
