@@ -335,6 +335,13 @@ traffic, reset the core for 2 to 48 cycles in mid-traffic, and send in the
 first cycle after reset. ``make bench-eject-lane`` runs them over seeds 1 to
 4 in CI, and its catch case runs them on eject lanes with 4 credits
 (``tests/cases/bad_eject_credits.patch``), which miss one flit a cycle.
+Three further changes of the new sites were each applied by hand to a copy
+and run over seeds 1 and 2: 7 credits (every run failed on the credit count),
+collection buffers of 5 flits (overwritten slots in ``host_held`` and
+``resets``) and a collection that returns no credit (every run failed). The
+sign-off mutant check of the top drew two mutants in the changed modules (a
+slot pointer of a turn buffer and the collection's pop), and the bench caught
+both. Neither level's check drew a mutant in the changed lines.
 
 Figures
 -------
