@@ -387,10 +387,10 @@ The block also relies on the following.
 Risks
 -----
 
-In release 1.1 the partition and the changed partition are signed off
-(SIGNOFF PASS) and both tops fail on the workload goal alone, on the layouts
-of ``runs/13-clean-signoff.rst`` (run record 18).
-The points below are open or rest on a thin margin.
+In the re-closure after the eject lane change (run record 20) the partition
+and the changed partition are signed off (SIGNOFF PASS) and both tops are open
+on the workload goal alone, as in release 1.1 (run record 18). Release 1.2 has
+not been run. The points below are open or rest on a thin margin.
 
 .. list-table::
    :header-rows: 1
@@ -420,12 +420,13 @@ The points below are open or rest on a thin margin.
        the local queue alone with its inputs free.
      - run record 13, ``tools/README.rst``
    * - hold at FF
-     - Flat hold is +6.8 ps (+5.8 ps after the late change), on a host input
-       through its buffer and a mux into ``u_host_ingress.head_data``, wholly
-       in the top. The top alone reads +4.6 ps against the partition's timing
-       model. The chip must keep the host inputs' minimum delay at 0 or more
-       from the mean clock arrival.
-     - run records 13 and 14
+     - Flat hold is +6.0 ps at SS and +7.1 ps at FF (+6.7 and +7.1 after the
+       late change). The worst runs from ``host_out_tready`` into
+       ``u_host_egress.out_second``, wholly in the top, and at FF the top
+       alone reads +5.7 ps between two flops of a collection buffer through
+       the scan input. The chip must keep the host inputs' minimum delay at 0
+       or more from the mean clock arrival.
+     - run records 13, 14 and 20
    * - SRAM models
      - The SRAMs have Liberty at one typical corner (timed with 10%
        derates) and no layout, so drc and lvs stop at their outlines, and
@@ -434,14 +435,16 @@ The points below are open or rest on a thin margin.
      - :doc:`spec` (Power)
    * - drc sample
      - The drc deck runs on a sample of windows (222 of 1,107 at the top, 45
-       of 221 in the partition). On the handed-over layouts of the late
-       change, 33 draws of the partition cover 196 windows (89%) and 9 draws
-       of the top 584 (53%), and none found a marker beyond the rules that
+       of 221 in the partition). On release 1.1's handed-over layouts of the
+       late change, 33 draws of the partition covered 196 windows (89%) and 9
+       draws of the top 584 (53%), and none found a marker beyond the rules that
        stock blocks break. The draws rarely fall on windows over the SRAMs,
        so the partition's grid and routing over the 256x128 pair and the
        transit files are the least checked, and 95% of the partition was
-       not reached.
-     - run record 17
+       not reached. On the layouts of the eject lane change, 33 draws of the
+       partition cover 194 windows (88%) and 4 draws of the top 378 (34%),
+       all clean.
+     - run records 17 and 20
    * - late change
      - The aged-head preemption (review case S5) is built as an ECO on the
        signed-off databases (``make eco``). Its 34 new flops sit on spare

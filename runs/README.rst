@@ -368,3 +368,48 @@ the file named in its first column.
      - 0
      - 0
      - 47,836, 8,161
+   * - 19
+     - top RTL, full-rate workload, count by cause and candidates
+     - simulation
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 20
+     - partition, eject lane change
+     - sign-off, PASS
+     - +50.0
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 36,663, 6,447
+   * - 20
+     - top, eject lane change
+     - sign-off, OPEN (goal)
+     - +112.1
+     - 0
+     - +5.7
+     - 0
+     - 0
+     - 51,363, 9,069
+   * - 20
+     - partition, late change on the eject lane change
+     - sign-off, PASS
+     - +48.2
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 36,878, 6,469
+   * - 20
+     - top, late change on the eject lane change
+     - sign-off, OPEN (goal)
+     - +112.1
+     - 0
+     - +5.7
+     - 0
+     - 0
+     - 51,363, 9,069
