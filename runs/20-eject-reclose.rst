@@ -214,6 +214,7 @@ fix was needed.
 Not done
 --------
 
-Top seeds 5 to 9 of run record 17 were not run, for time (each top draw took
-about 70 minutes). The partition's 95% was again not reached, and the windows
-left are over the SRAMs as before. Release 1.2 has not been run.
+Top seeds 5 to 9 of run record 17 were not run here, for time (each top draw
+took about 70 minutes), and ran later on the same build (run record 21). The
+partition's 95% was again not reached, and the windows left are over the
+SRAMs as before. Release 1.2 was run later (run record 21).

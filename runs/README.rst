@@ -413,3 +413,48 @@ the file named in its first column.
      - 0
      - 0
      - 51,363, 9,069
+   * - 21
+     - partition, release 1.2
+     - sign-off ``--release``, PASS
+     - +50.0
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 36,663, 6,447
+   * - 21
+     - top, release 1.2
+     - sign-off ``--release``, FAIL (goal)
+     - +112.1
+     - 0
+     - +5.7
+     - 0
+     - 0
+     - 51,363, 9,069
+   * - 21
+     - partition, late change, release 1.2
+     - sign-off ``--release``, PASS
+     - +48.2
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 36,878, 6,469
+   * - 21
+     - top, late change, release 1.2
+     - sign-off ``--release``, FAIL (goal)
+     - +112.1
+     - 0
+     - +5.7
+     - 0
+     - 0
+     - 51,363, 9,069
+   * - 21
+     - top after the late change, drc seeds 5 to 9
+     - drc
+     -
+     -
+     -
+     -
+     - 0
+     - 553 of 1,107 windows over 9 draws
