@@ -387,10 +387,10 @@ The block also relies on the following.
 Risks
 -----
 
-In the re-closure after the eject lane change (run record 20) the partition
-and the changed partition are signed off (SIGNOFF PASS) and both tops are open
-on the workload goal alone, as in release 1.1 (run record 18). Release 1.2 has
-not been run. The points below are open or rest on a thin margin.
+In release 1.2 (run record 21) the partition and the changed partition are
+signed off (SIGNOFF PASS) and both tops fail on the workload goal alone, as in
+release 1.1 (run record 18). The points below are open or rest on a thin
+margin.
 
 .. list-table::
    :header-rows: 1
@@ -442,9 +442,9 @@ not been run. The points below are open or rest on a thin margin.
        so the partition's grid and routing over the 256x128 pair and the
        transit files are the least checked, and 95% of the partition was
        not reached. On the layouts of the eject lane change, 33 draws of the
-       partition cover 194 windows (88%) and 4 draws of the top 378 (34%),
+       partition cover 194 windows (88%) and 9 draws of the top 553 (50%),
        all clean.
-     - run records 17 and 20
+     - run records 17, 20 and 21
    * - late change
      - The aged-head preemption (review case S5) is built as an ECO on the
        signed-off databases (``make eco``). Its 34 new flops sit on spare
