@@ -147,8 +147,10 @@ Figures
 
 The partitions' workload figures come from their own sign-off runs of the
 top's bench, with the same tests and seeds as the tops' runs. They differ
-from the tops' figures (3.884 and 3.798 against 3.860 and 3.864), and the
-cause of that difference was not looked into. Every figure equals that of the re-closure (run record 20), as the layouts
+from the tops' figures (3.884 and 3.798 against 3.860 and 3.864). The
+partitions' bench builds compile the same files in another order, and the
+release logs show no other difference in their command lines; whether that
+order changes the bench's random draws was not checked. Every figure equals that of the re-closure (run record 20), as the layouts
 do. Against release 1.1 the partition lost 12 ps of setup (+50.0 against
 +62.0) and 547 cells, and the top gained 3,527 cells (the spine's 2,048 new
 collection buffer flops and their logic) and 4.4 ps of setup.
@@ -206,6 +208,7 @@ Not checked
   further draws above and in run record 20 ran on the same layouts, not in
   the release's build.
 - Why the partition levels' runs of the top's bench give other full-rate
-  figures than the tops' runs of it was not looked into.
+  figures than the tops' runs of it was not found (the compile order is the
+  one difference seen).
 - The partition's drc coverage stays at 194 of 221 windows (88%), under the
   95% aimed at (its pending row).
