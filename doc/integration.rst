@@ -441,8 +441,8 @@ margin.
        stock blocks break. The draws rarely fall on windows over the SRAMs,
        so the partition's grid and routing over the 256x128 pair and the
        transit files are the least checked, and 95% of the partition was
-       not reached. On the layouts of the eject lane change, 33 draws of the
-       partition cover 194 windows (88%) and 9 draws of the top 553 (50%),
+       not reached. On the layouts of the eject lane change, 41 draws of the
+       partition cover 196 windows (89%) and 9 draws of the top 553 (50%),
        all clean.
      - run records 17, 20 and 21
    * - late change

@@ -201,6 +201,13 @@ release 1.1's layouts::
             note: 268839 markers lie in 16 rules that stock blocks break too, and are not judged
     distinct windows over 9 runs: 553
 
+The changed partition took seeds 16 to 23 as well, four at a time with two
+threads each, in 745 to 817 s a draw. Each passed with no marker beyond the
+stock rules (31,324 to 34,853 a draw). With the 33 draws of run record 20
+its 41 draws cover 196 of 221 windows (89%), two more than before::
+
+    distinct windows over 41 runs: 196
+
 Not checked
 -----------
 
@@ -210,5 +217,5 @@ Not checked
 - Why the partition levels' runs of the top's bench give other full-rate
   figures than the tops' runs of it was not found (the compile order is the
   one difference seen).
-- The partition's drc coverage stays at 194 of 221 windows (88%), under the
+- The partition's drc coverage stays at 196 of 221 windows (89%), under the
   95% aimed at (its pending row).

@@ -450,11 +450,11 @@ the file named in its first column.
      - 0
      - 51,363, 9,069
    * - 21
-     - top after the late change, drc seeds 5 to 9
+     - partition and top after the late change, drc seeds
      - drc
      -
      -
      -
      -
      - 0
-     - 553 of 1,107 windows over 9 draws
+     - 196 of 221 windows over 41 draws, 553 of 1,107 over 9
