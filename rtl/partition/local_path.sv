@@ -81,6 +81,8 @@ module local_path #(
   logic [20:0]             entry;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [INDEX_WIDTH-1:0]  entry_dest;
+  logic                    entry_in_range;
+  logic                    entry_enable;
   logic                    entry_follows;
   logic                    lookup_follows;
   logic                    lookup_nonempty;
@@ -120,6 +122,17 @@ module local_path #(
   logic [7:0]              head_write_slot;
 
   assign entry_dest = {entry[4 +: Y_BITS], entry[0 +: X_BITS]};
+
+  // an entry whose coordinates lie beyond the queue index is treated as
+  // disabled, because the index alone would alias another destination's queue
+  if (DESTINATIONS == (1 << INDEX_WIDTH)) begin : g_full_index
+    assign entry_in_range = ((entry[3:0] >> X_BITS) == 4'd0) & ((entry[7:4] >> Y_BITS) == 4'd0);
+  end else begin : g_partial_index
+    assign entry_in_range = ((entry[3:0] >> X_BITS) == 4'd0) & ((entry[7:4] >> Y_BITS) == 4'd0)
+                            & (entry_dest < INDEX_WIDTH'(DESTINATIONS));
+  end
+
+  assign entry_enable = entry[8] & entry_in_range;
 
   // units
   phase_table u_phase_table (
@@ -191,7 +204,7 @@ module local_path #(
     .load_single      (next_single_now),
     .load_grows       (load_grows),
     .load_refill      (refill_next),
-    .load_enable      (entry[8]),
+    .load_enable      (entry_enable),
     .load_budget      (entry[20:9]),
     .next_allowed     (next_allowed),
     .carry_ahead      (carry_ahead),
@@ -214,8 +227,8 @@ module local_path #(
   assign leaving = (switch_normal & !next_follows) | unload;
 
   // lookup results that the queue acts on before the change
-  assign next_allowed = (next_state == NEXT_DONE) & !next_follows & entry[8];
-  assign carry_ahead = (next_state == NEXT_DONE) & next_follows & entry[8];
+  assign next_allowed = (next_state == NEXT_DONE) & !next_follows & entry_enable;
+  assign carry_ahead = (next_state == NEXT_DONE) & next_follows & entry_enable;
 
   // where a load or an unload can happen, without the index compare of next_ready
   assign change_possible = phase_start & !next_follows;

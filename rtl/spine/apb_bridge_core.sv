@@ -89,6 +89,16 @@ module apb_bridge_core (
     end
   end
 
+  // the response stays out of the core reset, because an acknowledge raised
+  // just before the reset is still crossing to the apb side, which takes the
+  // response once it sees that acknowledge
+  always_ff @(posedge clk) begin
+    if (finish) begin
+      response_rdata <= finish_rdata;
+      response_error <= finish_error;
+    end
+  end
+
   // an access whose request fell while it ran still completes, but is not
   // acknowledged, because the apb side was reset and no longer waits for it
   always_ff @(posedge clk) begin
@@ -96,8 +106,6 @@ module apb_bridge_core (
       state <= IDLE;
       acknowledge <= 1'b0;
       withdrawn <= 1'b0;
-      response_rdata <= 32'd0;
-      response_error <= 1'b0;
     end else begin
       case (state)
         IDLE: begin
@@ -112,8 +120,6 @@ module apb_bridge_core (
             state <= CONFIG;
           end
           if (finish) begin
-            response_rdata <= finish_rdata;
-            response_error <= finish_error;
             if (withdrawn || !request_seen) begin
               state <= IDLE;
             end else begin

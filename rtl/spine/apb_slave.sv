@@ -71,17 +71,19 @@ module apb_slave (
       request <= 1'b0;
     end else begin
       ready_q <= 1'b0;
+      // a core reset seen during the access fails it, even where the
+      // acknowledge arrives in the same cycle
       if (waiting) begin
-        if (acknowledge_seen) begin
-          ready_q <= 1'b1;
-          apb_pslverr <= response_error;
-          apb_prdata <= response_rdata;
-          waiting <= 1'b0;
-          request <= 1'b0;
-        end else if (!core_up) begin
+        if (!core_up) begin
           ready_q <= 1'b1;
           apb_pslverr <= 1'b1;
           apb_prdata <= 32'd0;
+          waiting <= 1'b0;
+          request <= 1'b0;
+        end else if (acknowledge_seen) begin
+          ready_q <= 1'b1;
+          apb_pslverr <= response_error;
+          apb_prdata <= response_rdata;
           waiting <= 1'b0;
           request <= 1'b0;
         end

@@ -1,4 +1,6 @@
-module core_registers (
+module core_registers #(
+  parameter int DESTINATIONS = 64
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        access_valid,
@@ -44,8 +46,15 @@ module core_registers (
   logic [15:0] outside_count;
   logic [16:0] outside_sum;
 
+  // torus sizes that the partitions' queue index holds, at most 8 x 8
+  localparam int INDEX_WIDTH = $clog2(DESTINATIONS);
+  localparam int COLUMNS = 1 << ((INDEX_WIDTH + 1) / 2);
+  localparam int ROWS = DESTINATIONS / COLUMNS;
+  localparam logic [3:0] SIZE_X_MAX = (COLUMNS < 8) ? 4'(COLUMNS) : 4'd8;
+  localparam logic [3:0] SIZE_Y_MAX = (ROWS < 8) ? 4'(ROWS) : 4'd8;
+
   // refused writes
-  assign size_refused = (access_wdata[11:8] == 4'd0) | (access_wdata[11:8] > 4'd8) | (access_wdata[15:12] == 4'd0) | (access_wdata[15:12] > 4'd8);
+  assign size_refused = (access_wdata[11:8] == 4'd0) | (access_wdata[11:8] > SIZE_X_MAX) | (access_wdata[15:12] == 4'd0) | (access_wdata[15:12] > SIZE_Y_MAX);
   assign node_refused = run | size_refused;
   assign length_refused = access_wdata[15:0] < 16'd8;
   assign count_refused = (access_wdata[6:0] == 7'd0) | (access_wdata[6:0] > 7'd64);

@@ -1,4 +1,7 @@
-module shuffle_top (
+module shuffle_top #(
+  // queues per partition, as the partitions are built
+  parameter int DESTINATIONS = 64
+) (
   input  logic         clk,
   // rst_n also feeds the apb side's own synchronizer
   /* verilator lint_off SYNCASYNCNET */
@@ -227,7 +230,9 @@ module shuffle_top (
     .config_error   (config_error)
   );
 
-  core_registers u_core_registers (
+  core_registers #(
+    .DESTINATIONS (DESTINATIONS)
+  ) u_core_registers (
     .clk           (clk),
     .rst_n         (core_rst_n),
     .access_valid  (register_valid),
