@@ -19,6 +19,7 @@
     "rtl/partition/local_slot_pool.sv",
     "rtl/partition/local_staging.sv",
     "rtl/partition/phase_table.sv",
+    "rtl/partition/queue_index.sv",
     "rtl/partition/queue_pointers.sv",
     "rtl/partition/spine_port.sv",
     "rtl/partition/transit_buffer.sv",

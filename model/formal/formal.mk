@@ -1,7 +1,7 @@
 FORMAL_BUILD ?= $(BUILD)/formal
 FORMAL_DEPTH ?= 20
 
-LOCAL_QUEUE_HELD_SOURCES = rtl/partition/local_staging.sv rtl/partition/local_slot_pool.sv \
+LOCAL_QUEUE_HELD_SOURCES = rtl/partition/local_staging.sv rtl/partition/queue_index.sv rtl/partition/local_slot_pool.sv \
 	rtl/common/sram_256x128_sp.sv rtl/common/sram_256x32_sp.sv rtl/common/clock_gate.sv \
 	model/formal/stubs.sv model/formal/local_queue_held.sv
 
@@ -40,7 +40,7 @@ MUTANT_TIMEOUT ?= 300
 
 phase_table_SOURCES = rtl/partition/phase_table.sv rtl/common/sram_64x21_sp.sv
 transit_buffer_SOURCES = rtl/partition/transit_buffer.sv rtl/common/sram_64x64_2p.sv
-local_queue_SOURCES = rtl/partition/local_queue.sv rtl/partition/local_staging.sv \
+local_queue_SOURCES = rtl/partition/local_queue.sv rtl/partition/local_staging.sv rtl/partition/queue_index.sv \
 	rtl/partition/local_slot_pool.sv rtl/common/sram_256x128_sp.sv rtl/common/sram_256x32_sp.sv
 
 # unit of each mutant, whose patch is tests/cases/mutant_NAME.patch

@@ -22,8 +22,6 @@ module local_path #(
 );
 
   localparam int INDEX_WIDTH = $clog2(DESTINATIONS);
-  localparam int X_BITS = (INDEX_WIDTH + 1) / 2;
-  localparam int Y_BITS = INDEX_WIDTH - X_BITS;
 
   typedef enum logic [2:0] {
     NEXT_IDLE,
@@ -121,16 +119,15 @@ module local_path #(
   logic [INDEX_WIDTH-1:0]  head_write_dest;
   logic [7:0]              head_write_slot;
 
-  assign entry_dest = {entry[4 +: Y_BITS], entry[0 +: X_BITS]};
-
-  // an entry whose coordinates lie beyond the queue index is treated as
-  // disabled, because the index alone would alias another destination's queue
-  if (DESTINATIONS == (1 << INDEX_WIDTH)) begin : g_full_index
-    assign entry_in_range = ((entry[3:0] >> X_BITS) == 4'd0) & ((entry[7:4] >> Y_BITS) == 4'd0);
-  end else begin : g_partial_index
-    assign entry_in_range = ((entry[3:0] >> X_BITS) == 4'd0) & ((entry[7:4] >> Y_BITS) == 4'd0)
-                            & (entry_dest < INDEX_WIDTH'(DESTINATIONS));
-  end
+  // an entry whose coordinates lie beyond the queue index is treated as disabled
+  queue_index #(
+    .DESTINATIONS (DESTINATIONS)
+  ) u_entry_index (
+    .dest_x   (entry[3:0]),
+    .dest_y   (entry[7:4]),
+    .index    (entry_dest),
+    .in_range (entry_in_range)
+  );
 
   assign entry_enable = entry[8] & entry_in_range;
 

@@ -15,8 +15,6 @@ module local_staging #(
 );
 
   localparam int INDEX_WIDTH = $clog2(DESTINATIONS);
-  localparam int X_BITS = (INDEX_WIDTH + 1) / 2;
-  localparam int Y_BITS = INDEX_WIDTH - X_BITS;
 
   logic [255:0]            entry [4];
   logic [1:0]              write_pointer;
@@ -26,6 +24,12 @@ module local_staging #(
   logic [1:0]              following_pointer;
   logic [INDEX_WIDTH-1:0]  dest_from_input;
   logic [INDEX_WIDTH-1:0]  dest_from_entry;
+  // a flit never lies beyond the index, because NODE refuses such a torus
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic                    input_in_range;
+  logic                    entry_in_range;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [7:0]              following_dest;
   logic [INDEX_WIDTH-1:0]  dest_after_pop;
   logic [DESTINATIONS-1:0] select_from_input;
   logic [DESTINATIONS-1:0] select_from_entry;
@@ -68,8 +72,25 @@ module local_staging #(
 
   // queue index of the next head, also decoded, kept apart from the wide read mux
   assign following_pointer = read_pointer + 2'd1;
-  assign dest_from_input = {stage_flit[4 +: Y_BITS], stage_flit[0 +: X_BITS]};
-  assign dest_from_entry = {entry[following_pointer][4 +: Y_BITS], entry[following_pointer][0 +: X_BITS]};
+  assign following_dest = entry[following_pointer][7:0];
+
+  queue_index #(
+    .DESTINATIONS (DESTINATIONS)
+  ) u_input_index (
+    .dest_x   (stage_flit[3:0]),
+    .dest_y   (stage_flit[7:4]),
+    .index    (dest_from_input),
+    .in_range (input_in_range)
+  );
+
+  queue_index #(
+    .DESTINATIONS (DESTINATIONS)
+  ) u_entry_index (
+    .dest_x   (following_dest[3:0]),
+    .dest_y   (following_dest[7:4]),
+    .index    (dest_from_entry),
+    .in_range (entry_in_range)
+  );
 
   // both candidates decoded ahead, so pop only makes the last choice
   always_comb begin
