@@ -1,10 +1,10 @@
 include = ["signoff/shuffle_top.limits.toml", "flow/shuffle_top/power_sources.toml"]
 design = "$build/shuffle_top_eco/design.json"
+patience = 4
 
 # -D build=FOLDER reads the layouts from another build folder
 [vars]
 build = "build"
-patience = 4
 
 [files]
 synth = "$build/shuffle_top/synth.v"
@@ -94,7 +94,7 @@ reason = "address, direction and data of an access are held while the request is
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb_bridge.response_rdata", "u_apb_bridge.response_error"]
-reason = "read data and error are held while the acknowledge is up and taken in pclk only once the synchronized acknowledge is seen"
+reason = "read data and error are loaded only when an access finishes and are left out of the core reset, so they are held while the acknowledge is up, and are taken in pclk only once the synchronized acknowledge is seen"
 
 [[macro]]
 name = "link_partition"

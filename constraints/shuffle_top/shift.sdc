@@ -78,8 +78,9 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 # asynchronous resets
 set_input_delay -clock clk 0 [get_ports rst_n]
 set_input_delay -clock pclk 0 [get_ports presetn]
-# with test_mode high the resets bypass their synchronizers and reach the
-# logic directly. One shift period bounds them.
+# test_mode holds every synchronized reset released, so the resets reach only
+# the first stages of their synchronizers and the apb side's copy of rst_n.
+# The tester holds them steady through shift, and one shift period bounds them.
 set_max_delay 10000 -ignore_clock_latency -from [get_ports {rst_n presetn}]
 # scan_en holds every chain flop on its scan input, so the resets reach no
 # captured input during shift and have no hold relation to either clock
