@@ -107,9 +107,17 @@ module queue_pointers #(
     end
   end
 
-  assign current_count = count_of[current_dest];
-  assign probe_count = count_of[probe_dest];
-  assign probe_nonempty = nonempty_of[probe_dest];
+  // an index beyond the last queue, which a disabled entry can name, reads as
+  // an empty queue
+  if (DESTINATIONS == (1 << INDEX_WIDTH)) begin : g_full_index
+    assign current_count = count_of[current_dest];
+    assign probe_count = count_of[probe_dest];
+    assign probe_nonempty = nonempty_of[probe_dest];
+  end else begin : g_partial_index
+    assign current_count = (current_dest < INDEX_WIDTH'(DESTINATIONS)) ? count_of[current_dest] : 9'd0;
+    assign probe_count = (probe_dest < INDEX_WIDTH'(DESTINATIONS)) ? count_of[probe_dest] : 9'd0;
+    assign probe_nonempty = (probe_dest < INDEX_WIDTH'(DESTINATIONS)) ? nonempty_of[probe_dest] : 1'b0;
+  end
 
   // head table, one macro per 64 destinations
   logic [5:0]            write_row;
