@@ -21,7 +21,7 @@ BENCH_SEED_COUNT ?= 20
 BENCH_JOBS ?= 12
 
 PROJECT_CHECKS = check-scan check-reset check-utilization check-vt bench-seeds bench-local-path bench-eject-lane \
-	prove-local-queue-held
+	prove-local-queue-held bench-queue-index
 PROJECT_CATCHES = $(addsuffix -catches,$(PROJECT_CHECKS))
 .PHONY: $(PROJECT_CHECKS) $(PROJECT_CATCHES) check-scan-link_partition check-scan-shuffle_top
 
@@ -99,12 +99,25 @@ LOCAL_PATH_BENCH = $(sort $(wildcard sim/macros/*.sv sim/cells/*.sv)) tb/local_p
 	tb/local_path/tb_local_path.sv
 LOCAL_PATH_SEED_COUNT ?= 8
 
+# the entry range test at other queue counts, each from a top of its own
+LOCAL_PATH_COUNTS ?= 32 48 64 100 128
+LOCAL_PATH_COUNT_BENCH = $(LOCAL_PATH_BENCH) tb/local_path/tb_local_path_counts.sv
+
 bench-local-path:
 	$(BENCH_SEEDS) --sources $(link_partition_RTL) $(LOCAL_PATH_BENCH) --top tb_local_path \
 	    --runs tb/local_path/runs.txt --first-seed 1 --seeds $(LOCAL_PATH_SEED_COUNT) --jobs $(BENCH_JOBS) \
 	    --out $(CHECKS_OUT)/local_path
+	status=0; for count in $(LOCAL_PATH_COUNTS); do \
+	    $(BENCH_SEEDS) --sources $(link_partition_RTL) $(LOCAL_PATH_COUNT_BENCH) --top tb_local_path_$$count \
+	        --runs tb/local_path/runs_entry_range.txt --first-seed 1 --seeds $(LOCAL_PATH_SEED_COUNT) \
+	        --jobs $(BENCH_JOBS) --out $(CHECKS_OUT)/local_path_$$count || status=1; \
+	done; exit $$status
 
-# the same bench on a local queue whose enqueue to an empty current queue no longer sets the read pointer
+# the entry range test fails at these counts on a local path that enables an entry beyond the queue index
+LOCAL_PATH_CATCH_COUNTS = 32 64 128
+
+# the same bench on a local queue whose enqueue to an empty current queue no longer sets the read pointer,
+# then the entry range test on the unmasked enable
 bench-local-path-catches:
 	rm -rf $(CHECKS_OUT)/bad_local_queue
 	mkdir -p $(CHECKS_OUT)/bad_local_queue
@@ -113,6 +126,38 @@ bench-local-path-catches:
 	    $(CHECKS_OUT)/bad_local_queue/local_queue.sv $(LOCAL_PATH_BENCH) --top tb_local_path \
 	    --runs tb/local_path/runs.txt --first-seed 1 --seeds 2 --jobs 4 --out $(CHECKS_OUT)/bad_local_path \
 	    --expect-failures tests/cases/bad_local_queue.expected
+	rm -rf $(CHECKS_OUT)/bad_entry_range
+	mkdir -p $(CHECKS_OUT)/bad_entry_range
+	patch -s -o - rtl/partition/local_path.sv tests/cases/bad_entry_range.patch > $(CHECKS_OUT)/bad_entry_range/local_path.sv
+	for count in $(LOCAL_PATH_CATCH_COUNTS); do \
+	    $(BENCH_SEEDS) --sources $(filter-out rtl/partition/local_path.sv,$(link_partition_RTL)) \
+	        $(CHECKS_OUT)/bad_entry_range/local_path.sv $(LOCAL_PATH_COUNT_BENCH) --top tb_local_path_$$count \
+	        --runs tb/local_path/runs_entry_range.txt --first-seed 1 --seeds 2 --jobs 4 \
+	        --out $(CHECKS_OUT)/bad_entry_range/$$count --expect-failures tests/cases/bad_entry_range.expected || exit 1; \
+	done
+
+# queue index and NODE limits at every queue count from 32 to 128, in one elaboration
+QUEUE_INDEX_RTL = rtl/partition/queue_index.sv rtl/spine/core_registers.sv
+QUEUE_INDEX_BENCH = tb/queue_index/tb_queue_index.sv
+
+bench-queue-index:
+	$(BENCH_SEEDS) --sources $(QUEUE_INDEX_RTL) $(QUEUE_INDEX_BENCH) --top tb_queue_index \
+	    --runs tb/queue_index/runs.txt --first-seed 1 --seeds 1 --jobs $(BENCH_JOBS) --out $(CHECKS_OUT)/queue_index
+
+# the same bench on an index without its range mask, then on NODE with the earlier 8 x 8 limit at every count
+bench-queue-index-catches:
+	rm -rf $(CHECKS_OUT)/bad_queue_index
+	mkdir -p $(CHECKS_OUT)/bad_queue_index
+	patch -s -o - rtl/partition/queue_index.sv tests/cases/bad_queue_index_mask.patch \
+	    > $(CHECKS_OUT)/bad_queue_index/queue_index.sv
+	patch -s -o - rtl/spine/core_registers.sv tests/cases/bad_queue_index_node_limit.patch \
+	    > $(CHECKS_OUT)/bad_queue_index/core_registers.sv
+	$(BENCH_SEEDS) --sources $(CHECKS_OUT)/bad_queue_index/queue_index.sv rtl/spine/core_registers.sv \
+	    $(QUEUE_INDEX_BENCH) --top tb_queue_index --runs tb/queue_index/runs.txt --first-seed 1 --seeds 1 --jobs 4 \
+	    --out $(CHECKS_OUT)/bad_queue_index/mask --expect-failures tests/cases/bad_queue_index_mask.expected
+	$(BENCH_SEEDS) --sources rtl/partition/queue_index.sv $(CHECKS_OUT)/bad_queue_index/core_registers.sv \
+	    $(QUEUE_INDEX_BENCH) --top tb_queue_index --runs tb/queue_index/runs.txt --first-seed 1 --seeds 1 --jobs 4 \
+	    --out $(CHECKS_OUT)/bad_queue_index/node_limit --expect-failures tests/cases/bad_queue_index_node_limit.expected
 
 # the eject lanes of four partitions through the spine to host_out, with the
 # collection buffers' own invariants

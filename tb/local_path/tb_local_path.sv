@@ -1,8 +1,9 @@
-module tb_local_path;
+module tb_local_path #(
+  parameter int DESTINATIONS = 64
+);
 
   import local_path_tb_pkg::*;
 
-  localparam int DESTINATIONS = 64;
   localparam int ENTRIES = 64;
   localparam int RANDOM_ENTRIES = 6;
   localparam int DRAIN_LIMIT = 6000;
@@ -1114,6 +1115,153 @@ module tb_local_path;
     $display("FIGURE random_flits_sent %0d", sent_total);
   endtask
 
+  // queue rule at this count
+  function automatic int index_bits();
+    int bits;
+    bits = 0;
+    while ((1 << bits) < DESTINATIONS) bits++;
+    return bits;
+  endfunction
+
+  function automatic int column_bits();
+    return (index_bits() + 1) / 2;
+  endfunction
+
+  function automatic bit has_queue(logic [7:0] dest);
+    int columns;
+    int rows;
+    columns = 1 << column_bits();
+    rows = 1 << (index_bits() - column_bits());
+    return int'(dest[3:0]) < columns && int'(dest[7:4]) < rows &&
+           int'(dest[7:4]) * columns + int'(dest[3:0]) < DESTINATIONS;
+  endfunction
+
+  // the destination named by the low coordinate bits alone
+  function automatic logic [7:0] low_bits_dest(logic [7:0] dest);
+    logic [3:0] x;
+    logic [3:0] y;
+    x = dest[3:0] & 4'((1 << column_bits()) - 1);
+    y = dest[7:4] & 4'((1 << (index_bits() - column_bits())) - 1);
+    return {y, x};
+  endfunction
+
+  // every coordinate pair in an entry, four rounds of 64 phases
+  // Each round queues flits for the destinations its entries name and for the queues that the low bits of the
+  // others name. A pair is often followed by one with the same low bits, so that a phase without a queue meets
+  // the phase of the queue it would alias, in both orders. Host flits keep arriving during the pass, but only
+  // for queues whose last phase of the pass is over, so that each phase can be held to an exact count.
+  task automatic test_entry_range();
+    int budgets[4] = '{0, 1, 2, 3};
+    int length = 16;
+    logic [7:0] pairs[$];
+    logic [7:0] order[$];
+    bit placed[256];
+    logic [7:0] dest;
+    entry_t values[ENTRIES];
+    int wanted[256];
+    int last_phase[256];
+    logic [7:0] finished[$];
+    int depth;
+    int queued[ENTRIES];
+    longint marks[ENTRIES + 1];
+    longint start;
+    longint limit;
+    int sends;
+    int expected;
+    int served;
+    int unserved;
+    int exposed;
+    int arrivals;
+    begin_case($sformatf("entry range, %0d queues", DESTINATIONS));
+    if (!case_chosen) return;
+
+    // order of the pairs
+    for (int p = 0; p < 256; p++) pairs.push_back(8'(p));
+    pairs.shuffle();
+    while (pairs.size() > 0) begin
+      dest = pairs.pop_front();
+      if (placed[dest]) continue;
+      order.push_back(dest);
+      placed[dest] = 1'b1;
+      if ($urandom_range(1) == 0) continue;
+      foreach (pairs[j])
+        if (!placed[pairs[j]] && low_bits_dest(pairs[j]) == low_bits_dest(dest)) begin
+          order.push_back(pairs[j]);
+          placed[pairs[j]] = 1'b1;
+          break;
+        end
+    end
+
+    for (int round = 0; round < 4; round++) begin
+      run_request = 1'b0;
+      wait_cycles(4);
+
+      // entries and the flits they could reach
+      foreach (wanted[d]) wanted[d] = 0;
+      foreach (values[i]) begin
+        values[i] = make_entry(order[ENTRIES * round + i], 1'b1, budgets[$urandom_range(3)]);
+        write_entry(i, values[i]);
+        dest = values[i].dest;
+        depth = (values[i].budget == 0) ? 2 : (values[i].budget < 3) ? int'(values[i].budget) + 1 : 3;
+        if (!has_queue(dest)) begin
+          dest = low_bits_dest(dest);
+          depth = 2;
+        end
+        if (has_queue(dest) && wanted[dest] < depth) wanted[dest] = depth;
+      end
+      foreach (wanted[d])
+        for (int n = queue[d].size(); n < wanted[d]; n++) void'(stage_at(cycle + 1, 8'(d), "", 1'b0));
+      limit = cycle + 2000;
+      while (stage_plan.size() > 0 && cycle < limit) @(stepped);
+      if (stage_plan.size() > 0) fail($sformatf("testbench: %0d flits never staged", stage_plan.size()));
+      wait_cycles(16);
+      foreach (last_phase[d]) last_phase[d] = -1;
+      foreach (values[k]) last_phase[low_bits_dest(values[k].dest)] = k;
+
+      // one pass through the table
+      phase_length = length;
+      phase_count = ENTRIES;
+      run_request = 1'b1;
+      for (int k = 0; k <= ENTRIES; k++) begin
+        wait_phase(k % ENTRIES, start);
+        marks[k] = sent_total;
+        if (k == ENTRIES) continue;
+        queued[k] = queue[values[k].dest].size();
+        if (has_queue(values[k].dest)) served++;
+        else unserved++;
+        if (!has_queue(values[k].dest) && queue[low_bits_dest(values[k].dest)].size() > 0) exposed++;
+
+        // arrivals for queues already served
+        finished.delete();
+        foreach (last_phase[d])
+          if (has_queue(8'(d)) && last_phase[d] >= 0 && last_phase[d] < k) finished.push_back(8'(d));
+        for (int n = 0; n < 2; n++)
+          if (finished.size() > 0 && outstanding() + stage_plan.size() < 200) begin
+            void'(stage_at(cycle + $urandom_range(1, length), finished[$urandom_range(finished.size() - 1)], "", 1'b0));
+            arrivals++;
+          end
+      end
+      run_request = 1'b0;
+
+      // flits sent in each phase
+      foreach (values[k]) begin
+        sends = int'(marks[k + 1] - marks[k]);
+        if (!has_queue(values[k].dest)) expected = 0;
+        else if (values[k].budget == 0 || queued[k] < int'(values[k].budget)) expected = queued[k];
+        else expected = int'(values[k].budget);
+        if (sends != expected)
+          fail($sformatf("round %0d, phase %0d of entry %s%s sent %0d flits with %0d queued, %0d expected", round, k,
+                         entry_name(values[k]), has_queue(values[k].dest) ? "" : " without a queue", sends, queued[k],
+                         expected));
+      end
+      drain();
+    end
+    end_case();
+    $display("FIGURE entry_range phases with a queue %0d, without %0d, of which %0d met flits under their low bits",
+             served, unserved, exposed);
+    $display("FIGURE entry_range flits arriving during a pass %0d", arrivals);
+  endtask
+
   task automatic run_directed();
     test_table();
     case_return_read();
@@ -1165,6 +1313,7 @@ module tb_local_path;
       "all": begin
         run_directed();
         test_random();
+        test_entry_range();
       end
       "directed": run_directed();
       "table": test_table();
@@ -1180,6 +1329,7 @@ module tb_local_path;
       "reset": case_reset();
       "phase_count": case_phase_count();
       "random": test_random();
+      "entry_range": test_entry_range();
       default: fail($sformatf("unknown test %s", test));
     endcase
 
