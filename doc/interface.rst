@@ -264,9 +264,36 @@ usual. A flit from a link is handled as follows, where ``dx`` and
      - ejected to the host and counted in the link's ``ROUTE_ERRORS``
 
 The last two rows are protocol errors of the sender. The last row is checked
-before the others. The flit is ejected so that nothing is lost silently. A
-destination's queue index is ``dest_y * 8 + dest_x`` with 64 destinations
-tracked per partition, so a cluster of up to 8 x 8 nodes is supported.
+before the others. The flit is ejected so that nothing is lost silently.
+
+A destination's queue index is ``dest_y * C + dest_x``. For a partition
+parameter ``DESTINATIONS`` of D, C is 2 to the power of ceil(W / 2), where W
+is ceil(log2 D). A destination has a queue when ``dest_x < C`` and the index
+is below D. ``NODE`` accepts rings of at most min(8, C) nodes in X and
+min(8, floor(D / C)) in Y, so every destination of the torus has a queue of
+its own. The block is built with 64.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``DESTINATIONS``
+     - C
+     - Largest torus
+   * - 32
+     - 8
+     - 8 x 4
+   * - 48
+     - 8
+     - 8 x 6
+   * - 64
+     - 8
+     - 8 x 8
+   * - 100
+     - 16
+     - 8 x 6
+   * - 128
+     - 16
+     - 8 x 8
 
 Ordering
 --------
@@ -409,7 +436,7 @@ no effect.
      - 0
      - 3:0 ``node_x``, 7:4 ``node_y``, 11:8 ``size_x``, 15:12 ``size_y``;
        a write while ``RUN`` is set, or with ``size_x`` or ``size_y`` outside
-       1 to 8, is refused
+       1 to 8, is refused (the limits of other queue counts are under Routing)
    * - 0x00C
      - ``PHASE_LEN``
      - RW
@@ -465,7 +492,8 @@ no effect.
      - RW
      - 0
      - entry p of link k: 3:0 ``dest_x``, 7:4 ``dest_y``, 8 ``enable``,
-       20:9 ``budget`` (local flits per phase, 0 for no limit)
+       20:9 ``budget`` (local flits per phase, 0 for no limit); an entry whose
+       destination lies outside the torus sends no local flit
 
 Link k is 0 for xp, 1 for xm, 2 for yp and 3 for ym. ``NODE``,
 ``PHASE_LEN`` and ``PHASE_COUNT`` are meant to be written while ``RUN`` is
@@ -512,7 +540,8 @@ their reset is asserted.
 A core reset alone leaves the APB side running. The APB side samples
 ``rst_n`` through a two-stage synchronizer of its own. An access to a core
 register that is in progress or starts while that synchronizer shows the
-core in reset completes with ``pslverr`` and has no effect. The synchronizer
+core in reset completes with ``pslverr`` and has no effect, also where the
+core carried it out just before the reset, which then clears it. The synchronizer
 shows the reset 1 to 3 ``pclk`` cycles after ``rst_n`` falls and shows it
 ended 1 to 3 ``pclk`` cycles after ``rst_n`` rises, so an access that starts
 within 3 ``pclk`` cycles of the rise may complete either way, and a later one

@@ -82,8 +82,10 @@ modes. Constraints are written in ps and fF, the units of the ASAP7 Liberty
 files.
 
 The APB bridge is the only clock crossing. Each access is handed over by a
-four-phase request and acknowledge through two-flop synchronizers, and the
-address and data are held stable while the request is up. Everything behind
+four-phase request and acknowledge through two-flop synchronizers. The
+address and data are held stable while the request is up, and the response
+while the acknowledge is up. The response registers are left out of the core
+reset, because an acknowledge raised just before a reset may still be crossing. Everything behind
 the bridge, including the phase tables and counters in the partitions, is read
 and written in the ``clk`` domain over the configuration bus (``spine_cfg_*``).
 
