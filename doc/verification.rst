@@ -317,6 +317,30 @@ CI and in ``make signoff``, and its catch case runs them on a local queue that
 no longer loads the read pointer on an enqueue to an empty queue
 (``tests/cases/bad_local_queue.patch``).
 
+The run ``entry_range`` names all 256 coordinate pairs in the phase table,
+four rounds of 64 phases of 16 cycles with budgets 0 to 3, after flits were
+queued for every destination that has a queue, including those that an entry
+beyond the queue index would alias. A phase whose entry names a destination
+without a queue must send nothing, and any other phase its own destination's
+flits up to its budget. ``make bench-local-path`` runs it at 32, 48, 64, 100
+and 128 queues (``tb/local_path/tb_local_path_counts.sv``) over seeds 1 to 8,
+and its catch case runs it at 32, 64 and 128 on a local path that enables an
+entry beyond the index (``tests/cases/bad_entry_range.patch``).
+
+Queue index bench
+-----------------
+
+``tb/queue_index`` elaborates ``queue_index`` and ``core_registers`` once for
+every queue count from 32 to 128 and checks them against the rule of
+:doc:`interface` (Routing): the index and range flag of all 256 coordinate
+pairs (``index``), the refusal of every ``NODE`` size pair from 0 to 15 with
+``RUN`` clear and set (``node``), and that every destination of every accepted
+torus has a queue of its own (``torus``). ``make bench-queue-index`` runs it in
+CI and in ``make signoff``, and its catch case runs it on an index without its
+range mask and on ``NODE`` with an 8 x 8 limit at every count
+(``tests/cases/bad_queue_index_mask.patch``,
+``tests/cases/bad_queue_index_node_limit.patch``).
+
 Eject lane unit bench
 ---------------------
 
