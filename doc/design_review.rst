@@ -288,11 +288,14 @@ are proposed and are not yet in the plan or the contract.
        interface, so the testbench cannot check it.
      - low
      - Such a flit is dropped and counted in ``OUTSIDE_DROPS``, ahead of the
-       check for the node itself, and a ``NODE`` write with a ring of 0 or
-       more than 8 nodes is refused, so that no coordinate can alias another
-       destination's queue.
+       check for the node itself, a ``NODE`` write with a ring of 0 nodes or
+       more than the queue index holds (8 at 64 queues) is refused, and a
+       phase entry whose destination has no queue is treated as disabled,
+       so that no coordinate can alias another destination's queue.
      - bench runs host (flits outside the torus in X, Y and both, beside
-       valid ones) and registers (refused sizes, the new counter)
+       valid ones), registers (refused sizes, the new counter) and
+       entry_outside; the local path bench's entry_range at five queue
+       counts and the queue index bench at every count
    * - R9
      - ``presetn`` falls just after a ``pclk`` edge at which ``apb_pready``
        is high. The APB side is reset synchronously, so ``apb_pready`` stays

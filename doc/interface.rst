@@ -493,7 +493,8 @@ no effect.
      - 0
      - entry p of link k: 3:0 ``dest_x``, 7:4 ``dest_y``, 8 ``enable``,
        20:9 ``budget`` (local flits per phase, 0 for no limit); an entry whose
-       destination lies outside the torus sends no local flit
+       destination lies outside the torus sends no local flit, except flits
+       queued for that destination before ``NODE`` was last written
 
 Link k is 0 for xp, 1 for xm, 2 for yp and 3 for ym. ``NODE``,
 ``PHASE_LEN`` and ``PHASE_COUNT`` are meant to be written while ``RUN`` is

@@ -19,7 +19,7 @@ Testbench
      - Contents
    * - ``tb/tb_shuffle_top.sv``
      - clocks, resets, the ``dut`` instance, the checks on ``link_L_up`` and
-       ``host_in_tready``, the watchdog and the twelve tests
+       ``host_in_tready``, the watchdog and the fourteen tests
    * - ``tb/link_peer.sv``
      - one link's PCS and neighbour: credits in both directions,
        ``link_L_peer_up``, the neighbour's own reset, random, toggling or
@@ -286,6 +286,22 @@ not repeat the traffic of the RTL run of the same seed.
        times in mid-traffic, with 2% of host flits addressed outside the
        torus.
      - R2, R8, general
+   * - ``reset_read``
+     - ``rst_n`` falls in every half ``clk`` period (shifted by a fraction
+       that depends on the seed) from the rise of ``psel`` of a
+       ``PHASE_LEN`` read to 60 cycles later, held for 48 cycles, then the
+       same for a refused write of 3. A read must complete with ``pslverr``
+       or return the value written (77), the refused write always with
+       ``pslverr``, and an access in the first ``pclk`` cycle after each
+       reset must fail or take effect as a whole.
+     - Resets
+   * - ``entry_outside``
+     - Node (2, 5) of an 8 x 8 torus, 2 phases of 40 cycles. On every link
+       entry 0 is enabled and names a destination plus 8 in Y, in X or in
+       both, entry 1 the destination itself, disabled, with 10 host flits
+       queued for it. No link may send for 4 rounds, then entry 1 is enabled
+       and the flits must leave in its phase.
+     - R8
 
 The cases that :doc:`models` draws from its counterexamples are covered as
 follows: a turn flit held at 1 credit and a turning flit on 1 credit by
@@ -496,7 +512,7 @@ Late change
 The late change is verified by this testbench with ``eco/late_change_tb.patch``
 applied, against ``shuffle_top`` with ``eco/late_change.patch``. Its cases
 are added to ``bubble``, ``phase_heads``, ``core_reset`` and ``neighbour``,
-so ``tb/runs.txt`` keeps its twelve runs. On the frozen RTL each of the four
+so ``tb/runs.txt`` gets no run of its own for it. On the frozen RTL each of the four
 runs fails at its first new case, with a local flit that leaves ahead of an
 aged transit flit.
 
@@ -592,8 +608,8 @@ which holds the aged-head flag of ``u_link_ym``'s turn landing at 1. The
 wider sweep made the ``phase_heads`` run of seed 11 about 850 cycles longer
 (from 60 to 61 us of simulated time).
 
-The new cases add about 4,000 cycles to the twelve runs, about 1% of their
-390,000, and between 700 and 1,250 to each of the four runs.
+The new cases add about 4,000 cycles to the twelve runs of that time, about
+1% of their 390,000, and between 700 and 1,250 to each of the four runs.
 
 Not checked
 -----------
