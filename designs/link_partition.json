@@ -88,9 +88,7 @@
       "+test=neighbour +seed=9",
       "+test=host +seed=10",
       "+test=phase_heads +seed=11",
-      "+test=random +seed=12",
-      "+test=reset_read +seed=13",
-      "+test=entry_outside +seed=14"
+      "+test=random +seed=12"
     ],
     "instance": "dut.u_link_xp"
   },

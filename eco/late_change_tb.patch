@@ -11,7 +11,7 @@ index e2b7d75..d1bf316 100644
  
        // transmit side transfer
 diff --git a/tb/shuffle_scoreboard_pkg.sv b/tb/shuffle_scoreboard_pkg.sv
-index d3d6e5d..92248cc 100644
+index b5fa07b..7033f36 100644
 --- a/tb/shuffle_scoreboard_pkg.sv
 +++ b/tb/shuffle_scoreboard_pkg.sv
 @@ -55,6 +55,18 @@ package shuffle_scoreboard_pkg;
@@ -49,7 +49,7 @@ index d3d6e5d..92248cc 100644
      phase_len = 64;
      phase_count = 64;
      foreach (entries[i, j]) entries[i][j] = '0;
-@@ -341,4 +355,55 @@ package shuffle_scoreboard_pkg;
+@@ -338,4 +352,55 @@ package shuffle_scoreboard_pkg;
                       cycle - phase_run_start));
    endfunction
  
@@ -106,7 +106,7 @@ index d3d6e5d..92248cc 100644
 +
  endpackage
 diff --git a/tb/tb_shuffle_top.sv b/tb/tb_shuffle_top.sv
-index 162c57e..e584b7d 100644
+index d2e8ed8..c3d2791 100644
 --- a/tb/tb_shuffle_top.sv
 +++ b/tb/tb_shuffle_top.sv
 @@ -69,6 +69,9 @@ module tb_shuffle_top;
@@ -119,7 +119,7 @@ index 162c57e..e584b7d 100644
    shuffle_top dut (
      .clk              (clk),
      .rst_n            (rst_n),
-@@ -1090,6 +1093,158 @@ module tb_shuffle_top;
+@@ -1086,6 +1089,158 @@ module tb_shuffle_top;
      endcase
    endtask
  
@@ -278,7 +278,7 @@ index 162c57e..e584b7d 100644
    // core_reset run: rst_n alone in mid-traffic, an access right after, and a long reset with accesses inside
    task automatic test_core_reset();
      node_t node;
-@@ -1103,6 +1258,12 @@ module tb_shuffle_top;
+@@ -1099,6 +1254,12 @@ module tb_shuffle_top;
      random_traffic(20, 2);
      wait_cycles(1500 + $urandom_range(200));
  
@@ -291,7 +291,7 @@ index 162c57e..e584b7d 100644
      // minimum length, then a core write in the first pclk cycle after the release
      core_reset_pulse(48);
      @(negedge pclk);
-@@ -1121,6 +1282,19 @@ module tb_shuffle_top;
+@@ -1117,6 +1278,19 @@ module tb_shuffle_top;
      expect_reg(ADDR_NODE, 0);
      expect_reg(ADDR_STATUS, 32'h0000_00F0, 32'hFF);
      for (int k = 0; k < 4; k++) expect_reg(addr_phase_entry(k, 0), 0);
@@ -311,7 +311,7 @@ index 162c57e..e584b7d 100644
      cover_tables(node, 8, 2);
      bring_up(node);
      random_traffic(20, 2, 2);
-@@ -1369,6 +1543,69 @@ module tb_shuffle_top;
+@@ -1365,6 +1539,69 @@ module tb_shuffle_top;
          fail($sformatf("a waiting local flit of the current phase left after %0d transit flits", first_local));
      end
  
@@ -381,7 +381,7 @@ index 162c57e..e584b7d 100644
      // one-cycle tx_ready drops on every link
      set_run(1'b0);
      wait_links(1'b0);
-@@ -1494,6 +1731,36 @@ module tb_shuffle_top;
+@@ -1490,6 +1727,36 @@ module tb_shuffle_top;
      drain();
      check_settled();
  
@@ -418,7 +418,7 @@ index 162c57e..e584b7d 100644
      // a short outage of every neighbour with every transmit buffer full; the waiting flits are paid again
      random_traffic(0, 0);
      u_peer_xp.ready_mode = READY_HELD;
-@@ -1994,6 +2261,27 @@ module tb_shuffle_top;
+@@ -1990,6 +2257,27 @@ module tb_shuffle_top;
        end
      join
      drain(4000);
