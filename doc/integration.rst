@@ -365,19 +365,19 @@ The block also relies on the following.
   last. The block keeps their order per destination.
 - Messages for different links are interleaved. One partition takes at most
   4 host flits per 5 cycles through its local lane, so a stream that feeds one
-  link at a time runs at 0.8 flits per cycle at most (0.64 was measured in the
-  bench run host, once the local store is full and enqueues and dequeues share
-  its port), below the 0.984 that a node injects in an all-to-all at full
-  link rate. With messages interleaved as the schedule gives them, the
+  link at a time runs at 0.8 flits per cycle at most, and at 0.5 at most once
+  the local store is full, because enqueues and reads then share its one
+  access per cycle. Both are below the 0.984 that a node injects in an
+  all-to-all at full link rate. With messages interleaved as the schedule gives them, the
   stream sustains the 0.950 flits per cycle of the spare-cycle schedule in the
   workload run. At full link rate (0.984) the stores fill with the rest of
   phases that ended short and the stream stops for a while (run records 16
   and 19), so the phase length of the all-to-all keeps one spare cycle a
   phase.
-- No more than 257 flits wait for one link. A partition's local queue holds
-  253 flits in its store and 4 in staging, and when it is full, the stream
-  stops for all links at the next beat that carries a flit for that
-  partition.
+- No more than 260 flits wait in one partition for its link, 256 in its
+  local store and 4 in staging. When a partition is full, the spine holds the
+  beat that carries its next flit and takes two more beats before the stream
+  stops for all links.
 - ``host_out`` is taken at full rate. A node ejects 0.984 flits per cycle in
   an all-to-all, one or two per beat, and up to two flits a cycle while
   messages end at the node on two links at once. While ``host_out_tready`` is low,

@@ -299,7 +299,9 @@ Ordering
 --------
 
 - Flits to one destination leave the node in the order in which they arrived
-  from the host.
+  from the host. Where ``NODE`` is written while host flits are inside, a
+  destination may route to another link than its older flits, and the order
+  between them is free.
 - Transit flits from one ingress link to one output (an egress link or the
   host) keep their arrival order.
 - Between different ingress links, and between host flits and transit flits,
@@ -319,7 +321,8 @@ slot is free again.
 
 ``link_L_up`` is high while the core is out of reset and ``CTRL.RUN`` is
 set. While it is low the block returns no credits, holds ``rx_ready`` low
-and sends nothing on ``tx``.
+and sends nothing on ``tx``. ``tx_valid`` and ``rx_credit`` are low within 2
+cycles after ``link_L_up`` or ``link_L_peer_up`` falls.
 
 ``link_L_peer_up`` tells the block whether the neighbour's credit state is
 valid. While either ``link_L_up`` or ``link_L_peer_up`` is low, the egress
@@ -358,7 +361,8 @@ Host streams
 Bits 511:256 hold a second flit when ``host_in_tkeep[32]`` is set. The other
 ``tkeep`` bits and ``tlast`` are not read, since the flit headers give
 destinations and message ends. ``host_in_tready`` is low while the core is in
-reset or ``CTRL.RUN`` is clear.
+reset or ``CTRL.RUN`` is clear. After ``CTRL.RUN`` is written it rises or
+falls one cycle before ``link_L_up``.
 
 The first flit of a beat is handed on before the second where both go to the
 same link. Each link takes one host flit a cycle into a staging buffer of
@@ -399,14 +403,20 @@ fetched from the queue's memory when its slot comes lets transit take the
 slot.
 
 An entry is read in the phase before its own. A write to the entry of the
-current or the next phase may therefore take effect in this round or only in
-the next one.
+next phase may therefore take effect in this round or only in the next one.
+The current phase keeps the entry that it read, so a write to it takes effect
+in the next round. The one exception is a phase whose entry was rewritten so
+late that its read had not completed at the phase start. That phase takes the
+entry as it stands when the read completes.
 
 Registers
 ---------
 
 Registers are 32 bits wide and word aligned. Unlisted addresses read 0 and
-ignore writes, without an error. Every register except ``ID`` lives in the
+ignore writes, without an error. Bits outside a register's fields are ignored
+on write and read as 0, and a refusal rule tests the field alone (0x10009
+written to ``PHASE_LEN`` gives 9). A write to a read-only register is ignored
+without an error. Every register except ``ID`` lives in the
 core clock domain. An access to one of them while the core is in reset, as
 seen from the APB side, completes with ``pslverr`` and has no effect. A
 write that the table marks as refused also completes with ``pslverr`` and has
@@ -471,12 +481,12 @@ no effect.
      - ``TX_FLITS``
      - RO
      - 0
-     - flits sent on link k, wrapping
+     - 31:0 flits sent on link k, wrapping
    * - 0x104 + 0x40·k
      - ``RX_FLITS``
      - RO
      - 0
-     - flits received on link k, wrapping
+     - 31:0 flits received on link k, wrapping
    * - 0x108 + 0x40·k
      - ``ROUTE_ERRORS``
      - RO
@@ -485,7 +495,7 @@ no effect.
    * - 0x10C + 0x40·k
      - ``CREDITS``
      - RO
-     - 0
+     - 0x0000_4000
      - 7:0 egress credits held, 15:8 credits owed to the neighbour
    * - 0x400 + 0x100·k + 4·p
      - ``PHASE_ENTRY``
@@ -499,9 +509,15 @@ no effect.
 Link k is 0 for xp, 1 for xm, 2 for yp and 3 for ym. ``NODE``,
 ``PHASE_LEN`` and ``PHASE_COUNT`` are meant to be written while ``RUN`` is
 clear. A change of ``PHASE_LEN`` or ``PHASE_COUNT`` while running takes effect
-at the next phase start. Writing ``CTRL`` with ``RUN`` clear stops the
-sequencer and holds every link down, but keeps the flits already inside.
-Counter values are sampled in one cycle of the access.
+at the next phase start, and where the new count does not exceed the index
+that would come next, phase 0 follows. Writing ``CTRL`` with ``RUN`` clear
+stops the sequencer and holds every link down, but keeps the flits already
+inside, and ``host_out`` goes on delivering the ejected flits.
+Counter values are sampled in one cycle of the access. The drops of a host
+beat are counted when steering takes the beat from the host ingress, at the
+earliest 2 cycles after its handshake. While steering holds a flit for a full
+partition, the up to two beats that wait in the host ingress are not yet
+counted, so the lag has no bound while that partition stays full.
 
 Resets
 ------

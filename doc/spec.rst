@@ -206,7 +206,10 @@ one access per cycle. The pointer table is single-port as well.
 With ``DESTINATIONS`` at 64 the memory list above is complete, which gives 9
 macros per partition and 36 in the block. The parameter may be set from 32 to
 128 at the first synthesis. Above 64 the pointer table needs a second 64x28
-macro, and the per-destination counters and flags grow with it.
+macro, and the per-destination counters and flags grow with it. The queue
+index and the largest torus of each value are given in :doc:`interface`
+(Routing), and the ``DESTINATIONS`` parameter of ``shuffle_top`` must equal
+the partitions'.
 
 Local queue
 ~~~~~~~~~~~
@@ -324,7 +327,9 @@ When consecutive phases map to the same destination, no next head is read.
 The live head and read pointer carry over, the new entry's budget is loaded,
 and the flag at the change is gated by the head-valid bit. Reads continue past
 the old budget once the carry-over is known, and both flits are held at the
-change. They count against the new budget, which they can exceed.
+change. They count against the new budget, and the phase still sends no more
+than that budget, so a held flit beyond it waits for the destination's next
+phase.
 
 The pointer table sees one write when an empty queue is refilled, one read when
 the head of the next phase is looked up, and one write of the held head at a
@@ -378,9 +383,9 @@ The following cases differ from normal operation.
 
 Free slots are kept as a bitmap in flops, so that an enqueue and a fetch each
 take exactly one access of the data and link port. Three slots are held ready
-for enqueues by the free-slot finder, so the store holds at most 253 flits
-besides the 4 in staging. These rules were checked by the local queue model
-(:doc:`models`).
+for enqueues by the free-slot finder and are filled as well, so the store
+holds 256 flits besides the 4 in staging. These rules were checked by the
+local queue model (:doc:`models`).
 
 Admission and egress
 ~~~~~~~~~~~~~~~~~~~~
@@ -530,6 +535,10 @@ flits a cycle that a ``host_out`` beat carries, so where three or four links
 eject at once each lane runs at 2/3 or 1/2 of a flit a cycle, with 6 credits as
 with 4.
 
+A turn lane from an X ingress moves at most 0.8 flits per cycle (4 credits
+over its loop), so an X link whose arriving flits all turn toward one Y link
+receives at most 0.8 flits per cycle, where the all-to-all needs 0.25.
+
 The local lane's loop passes at least five clock edges (the spine lane
 register, the partition pin register, the enqueue that frees the staging slot,
 the credit pin register and the spine credit register), so one partition takes
@@ -590,7 +599,9 @@ cycle, so the host stream peaks at 2 flits per cycle into two partitions
 against the 0.984 needed. The testbench's workload models the rest of the torus
 at the four links, credit return included, and the DMA. It prints
 ``FIGURE flits_per_cycle``, the egress flits per cycle of all four links over
-a steady-state window, and in an uncontended run
+a window of two rounds of the schedule, after a warm-up of 3,000 cycles with
+stalls and 24 rounds without (:doc:`verification`, run ``workload``), and in an
+uncontended run
 ``FIGURE transit_latency_cycles``, the worst over all pairs of ingress and
 egress links.
 
@@ -938,12 +949,13 @@ parasitics.
 Late change
 -----------
 
-After sign-off, a transit flit that has waited two phases is to preempt local
-admission. This is not built now. It will go in as an ECO to the partition
-with the outline and pins unchanged, and all four copies and the flat top will
-be closed again at the same targets.
+After sign-off, a transit flit that has waited two phases preempts local
+admission. The change is built as an ECO on the signed-off partition with the
+outline and pins unchanged (``make eco``), and all four copies and the flat top
+are closed again at the same targets (``link_partition_eco`` and
+``shuffle_top_eco``).
 
-Each entry of both landing buffers will get a saturating 2-bit phase age. The
+Each entry of both landing buffers has a saturating 2-bit phase age. The
 age is cleared when the entry is written and counts ``phase_start`` pulses
 while the entry is held. An age is kept per entry, not per head, so that a
 flit that has waited behind the head keeps its waiting time when it reaches
@@ -951,8 +963,9 @@ the head. A landing head with an age of 2 or more takes the slot ahead of a
 local flit, and it still needs the credits that the bubble rule sets. The
 aged-head flag is registered, so admission still closes in one cycle.
 
-The change needs 32 flops and about 100 gates. Spare cells (about 1% of the
-partition, some 220 cells, with at least 32 scan flops and NAND, NOR and mux
-cells) are placed beside the two landing buffers and the admission unit from
-the first layout. The change is an RTL patch in ``eco/`` and a script on the
-signed-off partition database.
+The change adds 34 flops (the 32 age bits and the two registered aged-head
+flags) and their gates. Spare cells (about 1% of the partition, some 220
+cells, with at least 32 scan flops and NAND, NOR and mux cells) are placed
+beside the two landing buffers and the admission unit from the first layout.
+The change is an RTL patch in ``eco/`` and a script on the signed-off
+partition database.
