@@ -37,7 +37,7 @@ all: ci-flow
 # the landing checks; each step runs even when an earlier one fails
 CI_STEPS = ci-flow prove-local-queue-held prove-local-queue-held-catches prove-mutants prove-mutants-catches \
 	bench-local-path bench-local-path-catches bench-eject-lane bench-eject-lane-catches \
-	bench-queue-index bench-queue-index-catches \
+	bench-queue-index bench-queue-index-catches bench-top-cases bench-top-cases-catches \
 	signoff-function-link_partition signoff-function-shuffle_top \
 	early-link_partition early-shuffle_top
 

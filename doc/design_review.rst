@@ -293,9 +293,9 @@ are proposed and are not yet in the plan or the contract.
        phase entry whose destination has no queue is treated as disabled,
        so that no coordinate can alias another destination's queue.
      - bench runs host (flits outside the torus in X, Y and both, beside
-       valid ones), registers (refused sizes, the new counter) and
-       entry_outside; the local path bench's entry_range at five queue
-       counts and the queue index bench at every count
+       valid ones) and registers (refused sizes, the new counter); the top
+       cases bench's entry_outside, the local path bench's entry_range at
+       five queue counts and the queue index bench at every count
    * - R9
      - ``presetn`` falls just after a ``pclk`` edge at which ``apb_pready``
        is high. The APB side is reset synchronously, so ``apb_pready`` stays

@@ -19,7 +19,7 @@ Testbench
      - Contents
    * - ``tb/tb_shuffle_top.sv``
      - clocks, resets, the ``dut`` instance, the checks on ``link_L_up`` and
-       ``host_in_tready``, the watchdog and the fourteen tests
+       ``host_in_tready``, the watchdog and the twelve tests
    * - ``tb/link_peer.sv``
      - one link's PCS and neighbour: credits in both directions,
        ``link_L_peer_up``, the neighbour's own reset, random, toggling or
@@ -286,22 +286,6 @@ not repeat the traffic of the RTL run of the same seed.
        times in mid-traffic, with 2% of host flits addressed outside the
        torus.
      - R2, R8, general
-   * - ``reset_read``
-     - ``rst_n`` falls in every half ``clk`` period (shifted by a fraction
-       that depends on the seed) from the rise of ``psel`` of a
-       ``PHASE_LEN`` read to 60 cycles later, held for 48 cycles, then the
-       same for a refused write of 3. A read must complete with ``pslverr``
-       or return the value written (77), the refused write always with
-       ``pslverr``, and an access in the first ``pclk`` cycle after each
-       reset must fail or take effect as a whole.
-     - Resets
-   * - ``entry_outside``
-     - Node (2, 5) of an 8 x 8 torus, 2 phases of 40 cycles. On every link
-       entry 0 is enabled and names a destination plus 8 in Y, in X or in
-       both, entry 1 the destination itself, disabled, with 10 host flits
-       queued for it. No link may send for 4 rounds, then entry 1 is enabled
-       and the flits must leave in its phase.
-     - R8
 
 The cases that :doc:`models` draws from its counterexamples are covered as
 follows: a turn flit held at 1 credit and a turning flit on 1 credit by
@@ -342,6 +326,30 @@ flits up to its budget. ``make bench-local-path`` runs it at 32, 48, 64, 100
 and 128 queues (``tb/local_path/tb_local_path_counts.sv``) over seeds 1 to 8,
 and its catch case runs it at 32, 64 and 128 on a local path that enables an
 entry beyond the index (``tests/cases/bad_entry_range.patch``).
+
+Top cases bench
+---------------
+
+``tb/top_cases`` instantiates ``shuffle_top`` with the testbench's link
+peers, host source and sink, APB master and scoreboard, and runs two cases
+of its own. ``reset_read`` drops ``rst_n`` at 121 points, every half ``clk``
+period from the rise of ``psel`` of a ``PHASE_LEN`` read to 60 cycles later
+(shifted by a fraction that depends on the seed), for 48 cycles each. Each
+read must complete with ``pslverr`` or return the value written (77), and an
+access that starts on the first ``pclk`` edge after the reset must fail or
+take effect as a whole. The same sweep over a refused write of 3 must always
+give ``pslverr``. ``entry_outside`` runs node (2, 5) of an 8 x 8 torus with 2
+phases of 40 cycles. On every link entry 0 is enabled and names the link's
+destination plus 8 in Y, in X or in both, and entry 1 names the destination
+itself, disabled, with 10 host flits queued for it. No link may send for 4
+rounds, and once entry 1 is enabled the flits must leave in its phase. ``make
+bench-top-cases`` runs both over seeds 1 to 8, in CI and in ``make signoff``,
+and its catch case runs them on a bridge whose core reset clears the response
+(``tests/cases/bad_response_reset.patch``) and on a local path that enables an
+entry beyond the queue index (``tests/cases/bad_entry_range.patch``). The
+order of the core reset and acknowledge tests in ``apb_slave`` is not caught
+by a case of its own, because an access that the core finished just before a
+reset may complete either way at the pins.
 
 Queue index bench
 -----------------
@@ -512,7 +520,7 @@ Late change
 The late change is verified by this testbench with ``eco/late_change_tb.patch``
 applied, against ``shuffle_top`` with ``eco/late_change.patch``. Its cases
 are added to ``bubble``, ``phase_heads``, ``core_reset`` and ``neighbour``,
-so ``tb/runs.txt`` gets no run of its own for it. On the frozen RTL each of the four
+so ``tb/runs.txt`` keeps its twelve runs. On the frozen RTL each of the four
 runs fails at its first new case, with a local flit that leaves ahead of an
 aged transit flit.
 
@@ -608,8 +616,8 @@ which holds the aged-head flag of ``u_link_ym``'s turn landing at 1. The
 wider sweep made the ``phase_heads`` run of seed 11 about 850 cycles longer
 (from 60 to 61 us of simulated time).
 
-The new cases add about 4,000 cycles to the twelve runs of that time, about
-1% of their 390,000, and between 700 and 1,250 to each of the four runs.
+The new cases add about 4,000 cycles to the twelve runs, about 1% of their
+390,000, and between 700 and 1,250 to each of the four runs.
 
 Not checked
 -----------

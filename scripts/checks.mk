@@ -21,7 +21,7 @@ BENCH_SEED_COUNT ?= 20
 BENCH_JOBS ?= 12
 
 PROJECT_CHECKS = check-scan check-reset check-utilization check-vt bench-seeds bench-local-path bench-eject-lane \
-	prove-local-queue-held bench-queue-index
+	prove-local-queue-held bench-queue-index bench-top-cases
 PROJECT_CATCHES = $(addsuffix -catches,$(PROJECT_CHECKS))
 .PHONY: $(PROJECT_CHECKS) $(PROJECT_CATCHES) check-scan-link_partition check-scan-shuffle_top
 
@@ -158,6 +158,36 @@ bench-queue-index-catches:
 	$(BENCH_SEEDS) --sources rtl/partition/queue_index.sv $(CHECKS_OUT)/bad_queue_index/core_registers.sv \
 	    $(QUEUE_INDEX_BENCH) --top tb_queue_index --runs tb/queue_index/runs.txt --first-seed 1 --seeds 1 --jobs 4 \
 	    --out $(CHECKS_OUT)/bad_queue_index/node_limit --expect-failures tests/cases/bad_queue_index_node_limit.expected
+
+# the top's response across a core reset and its entries outside the torus, from a bench of their own
+TOP_CASES_BENCH = $(sort $(wildcard sim/macros/*.sv sim/cells/*.sv)) tb/shuffle_tb_pkg.sv tb/shuffle_scoreboard_pkg.sv \
+	tb/apb_master.sv tb/host_source.sv tb/host_sink.sv tb/link_peer.sv tb/top_cases/tb_top_cases.sv
+TOP_CASES_SEED_COUNT ?= 8
+
+bench-top-cases:
+	$(BENCH_SEEDS) --sources $(shuffle_top_RTL) $(TOP_CASES_BENCH) --top tb_top_cases \
+	    --runs tb/top_cases/runs.txt --first-seed 1 --seeds $(TOP_CASES_SEED_COUNT) --jobs $(BENCH_JOBS) \
+	    --out $(CHECKS_OUT)/top_cases
+
+# the same bench on a bridge whose core reset clears the response, then on a local path that enables
+# an entry beyond the queue index
+bench-top-cases-catches:
+	rm -rf $(CHECKS_OUT)/bad_response_reset
+	mkdir -p $(CHECKS_OUT)/bad_response_reset
+	patch -s -o - rtl/spine/apb_bridge_core.sv tests/cases/bad_response_reset.patch \
+	    > $(CHECKS_OUT)/bad_response_reset/apb_bridge_core.sv
+	$(BENCH_SEEDS) --sources $(filter-out rtl/spine/apb_bridge_core.sv,$(shuffle_top_RTL)) \
+	    $(CHECKS_OUT)/bad_response_reset/apb_bridge_core.sv $(TOP_CASES_BENCH) --top tb_top_cases \
+	    --runs tb/top_cases/runs.txt --first-seed 1 --seeds 2 --jobs 4 --out $(CHECKS_OUT)/bad_response_reset/runs \
+	    --expect-failures tests/cases/bad_response_reset.expected
+	rm -rf $(CHECKS_OUT)/bad_top_entry_range
+	mkdir -p $(CHECKS_OUT)/bad_top_entry_range
+	patch -s -o - rtl/partition/local_path.sv tests/cases/bad_entry_range.patch \
+	    > $(CHECKS_OUT)/bad_top_entry_range/local_path.sv
+	$(BENCH_SEEDS) --sources $(filter-out rtl/partition/local_path.sv,$(shuffle_top_RTL)) \
+	    $(CHECKS_OUT)/bad_top_entry_range/local_path.sv $(TOP_CASES_BENCH) --top tb_top_cases \
+	    --runs tb/top_cases/runs.txt --first-seed 1 --seeds 2 --jobs 4 --out $(CHECKS_OUT)/bad_top_entry_range/runs \
+	    --expect-failures tests/cases/bad_top_entry_range.expected
 
 # the eject lanes of four partitions through the spine to host_out, with the
 # collection buffers' own invariants
