@@ -188,6 +188,10 @@ ECO_OUT = $(BUILD)/link_partition_eco
 ECO_PARTITION_RTL = $(patsubst rtl/%,$(ECO_RTL)/%,$(link_partition_RTL))
 ECO_LEF = $(FLOW_HOME)/platforms/asap7/lef
 ECO_LIBERTY = $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_SS_nldm_*.lib.gz)
+# random patterns that compare the old and new cones; the local queue's cones
+# after the change differ from the frozen ones in about 1 pattern in 10,000,
+# which 4,096 patterns missed
+ECO_PATTERNS ?= 32768
 
 eco-link_partition: eco-rtl eco-bench
 	@test -f $(ECO_START)/final.odb -a -f $(ECO_START)/final.v -a -f $(ECO_START)/synth.v \
@@ -198,7 +202,8 @@ eco-link_partition: eco-rtl eco-bench
 	$(call synthesize,link_partition,$(ECO_PARTITION_RTL),$(ECO_OUT))
 	$(PYTHON) scripts/eco_patch.py --old $(ECO_START)/synth.v --new $(ECO_OUT)/synth.v \
 	    --database $(ECO_START)/final.v --def $(ECO_START)/final.def --lef $(ECO_LEF) --liberty $(ECO_LIBERTY) \
-	    --inserted 'scan_out*' --patch $(ECO_OUT)/late_change.patch --report $(ECO_OUT)/reports/eco_registers.txt
+	    --inserted 'scan_out*' --patterns $(ECO_PATTERNS) --patch $(ECO_OUT)/late_change.patch \
+	    --report $(ECO_OUT)/reports/eco_registers.txt
 	$(call layout_eco,link_partition,flow/link_partition/late_change.tcl,$(ECO_START),$(ECO_OUT)/late_change.patch,$(ECO_OUT))
 	$(KLAYOUT) -zz -rd def_path=$(ECO_OUT)/final.def -rd files=$(ECO_OUT)/final.stream.txt -rd out=$(ECO_OUT)/final.gds \
 	    -r flow/lib/merge_gds.py > $(ECO_OUT)/stream.log 2>&1 || { tail -20 $(ECO_OUT)/stream.log; exit 1; }

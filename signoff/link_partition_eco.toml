@@ -101,7 +101,7 @@ reason = "scan flops are swapped in and stitched into chains after synthesis"
 [frozen]
 start = "$build/link_partition/final.def"
 keep = ["outline", "pins", "pin_order", "ports", "placement", "clock_tree"]
-reason = "The late change goes in on the signed-off partition, whose outline, pins and placement the top relies on. The list holds the 1,158 cells that the change removes, the gates and buffers of the old cones, which drive nothing after the change, and three tie cells of spare cells that are now in use. No cell is moved, and the seven cells that the timing repair resized keep their places."
+reason = "The late change goes in on the signed-off partition, whose outline, pins and placement the top relies on. The list holds the 1,158 cells that the change removes, the gates and buffers of the old cones, which drive nothing after the change, and three tie cells of spare cells that are now in use. No cell is moved, and the five cells that the timing repair resized keep their places."
 except = [
     "_29158_", "_29159_", "_29533_", "_29534_", "_29535_", "_29560_", "_29566_", "_29567_",
     "_29569_", "_29570_", "_30449_", "_30768_", "_30769_", "_30770_", "_30771_", "_30772_",
