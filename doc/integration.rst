@@ -387,10 +387,11 @@ The block also relies on the following.
 Risks
 -----
 
-In release 1.2 (run record 21) the partition and the changed partition are
-signed off (SIGNOFF PASS) and both tops fail on the workload goal alone, as in
-release 1.1 (run record 18). The points below are open or rest on a thin
-margin.
+On the current layouts (run record 22) the partition and the changed
+partition are signed off (SIGNOFF PASS) and both tops miss the workload goal
+alone (SIGNOFF OPEN), as in releases 1.2 and 1.1 (run records 21 and 18),
+where a release made that miss a SIGNOFF FAIL. The points below are open or
+rest on a thin margin.
 
 .. list-table::
    :header-rows: 1
@@ -420,13 +421,13 @@ margin.
        the local queue alone with its inputs free.
      - run record 13, ``tools/README.rst``
    * - hold at FF
-     - Flat hold is +6.0 ps at SS and +7.1 ps at FF (+6.7 and +7.1 after the
-       late change). The worst runs from ``host_out_tready`` into
-       ``u_host_egress.out_second``, wholly in the top, and at FF the top
-       alone reads +5.7 ps between two flops of a collection buffer through
-       the scan input. The chip must keep the host inputs' minimum delay at 0
-       or more from the mean clock arrival.
-     - run records 13, 14 and 20
+     - Flat hold is +26.9 ps at SS and +6.1 ps at FF, the same after the
+       late change. The worst runs from ``apb_pwdata`` into
+       ``u_apb_slave.request_wdata``, wholly in the top, and at FF the top
+       alone reads +5.3 ps from ``host_in_tdata`` into the host ingress's
+       head register. The chip must keep the host and APB inputs' minimum
+       delay at 0 or more from the mean clock arrival.
+     - run records 13, 14, 20 and 22
    * - SRAM models
      - The SRAMs have Liberty at one typical corner (timed with 10%
        derates) and no layout, so drc and lvs stop at their outlines, and
@@ -443,26 +444,31 @@ margin.
        transit files are the least checked, and 95% of the partition was
        not reached. On the layouts of the eject lane change, 41 draws of the
        partition cover 196 windows (89%) and 9 draws of the top 553 (50%),
-       all clean.
-     - run records 17, 20 and 21
+       all clean. On the current layouts (run record 22) 9 draws of the
+       partition cover 154 windows (70%) and the top's default draw 222,
+       also clean.
+     - run records 17, 20, 21 and 22
    * - late change
      - The aged-head preemption (review case S5) is built as an ECO on the
        signed-off databases (``make eco``). Its 34 new flops sit on spare
        scan flops near admission and are stitched into the four chains at
        the links nearest them, 9, 9, 9 and 7 to a chain. The change copied
        about 1,300 cells, far more than the 100 gates estimated, most of
-       them in the 256-bit admission mux. The frozen table of the changed
-       partition lists 1,180 removed and moved cells by name, so it is
-       written again by ``make eco-frozen-except`` after any change to the
-       stage.
-     - run records 14 and 15
+       them in the 256-bit admission mux. The patch joins nets that agree on
+       random patterns, and on the current layout 4,096 patterns joined a
+       local queue net that differs in about 1 pattern in 10,000, which the
+       sign-off's equivalence check caught, so 32,768 are used and that
+       check must pass after any change to the stage. The frozen table of
+       the changed partition lists the 1,158 removed cells by name, so it
+       is written again by ``make eco-frozen-except`` as well.
+     - run records 14, 15 and 22
    * - mutant survivors
      - Six survivors remain at the partition's own level. Three are caught
        only by the local path unit bench, which the sign-off's mutant check
-       does not run. Two (21 and 99) are proven by ``make prove-mutants`` to
-       leave every output of their unit unchanged from reset, under the
-       assumptions that :doc:`verification` lists. One needs 2\ :sup:`26`
-       received flits.
+       does not run. Two (22 and 99 in the draw of run record 22) are proven
+       by ``make prove-mutants`` to leave every output of their unit
+       unchanged from reset, under the assumptions that :doc:`verification`
+       lists. One needs 2\ :sup:`26` received flits.
      - :doc:`verification`, run record 13
    * - merged top GDS
      - The merge writes time stamps, so the sha256 of the top's GDS changes

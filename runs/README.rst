@@ -458,3 +458,66 @@ the file named in its first column.
      -
      - 0
      - 196 of 221 windows over 41 draws, 553 of 1,107 over 9
+   * - 22
+     - partition, APB response and phase entry repair
+     - sign-off, PASS
+     - +72.7
+     - 0
+     - +14.3
+     - 0
+     - 0
+     - 36,876, 6,485
+   * - 22
+     - top, first run, started before the partition's run ended
+     - sign-off, FAIL (levels, record)
+     - +93.5
+     - 0
+     - +5.3
+     - 0
+     - 0
+     - 51,611, 9,117
+   * - 22
+     - top, APB response and phase entry repair
+     - sign-off, OPEN (goal)
+     - +93.5
+     - 0
+     - +5.3
+     - 0
+     - 0
+     - 51,611, 9,117
+   * - 22
+     - partition, late change, patch on 4,096 patterns
+     - sign-off, FAIL (equiv, rtl)
+     - +50.0
+     - 0
+     - +14.3
+     - 0
+     - 0
+     - 37,060, 6,505
+   * - 22
+     - partition, late change, patch on 32,768 patterns
+     - sign-off, PASS
+     - +52.1
+     - 0
+     - +14.3
+     - 0
+     - 0
+     - 37,062, 6,505
+   * - 22
+     - top, late change
+     - sign-off, OPEN (goal)
+     - +93.5
+     - 0
+     - +5.3
+     - 0
+     - 0
+     - 51,611, 9,117
+   * - 22
+     - partition after the late change, drc seeds
+     - drc
+     -
+     -
+     -
+     -
+     - 0
+     - 154 of 221 windows over 9 draws
