@@ -405,9 +405,14 @@ slot.
 An entry is read in the phase before its own. A write to the entry of the
 next phase may therefore take effect in this round or only in the next one.
 The current phase keeps the entry that it read, so a write to it takes effect
-in the next round. The one exception is a phase whose entry was rewritten so
-late that its read had not completed at the phase start. That phase takes the
-entry as it stands when the read completes.
+in the next round. A write that reaches the phase table in the last 5 cycles
+before the start of its phase, or a ``PHASE_COUNT`` write that reaches the
+core in the last 6 cycles of a phase and changes the phase that follows,
+makes that phase start late. Its local flits then begin about 6 cycles after
+its start, and not at all where that would fall in its last 8 cycles, which
+is always the case in a phase of 8 cycles. Its slots go to transit, its
+flits wait for their destination's next phase, and the phases after it are
+not affected. :doc:`spec` (Local queue) gives the exact cycles.
 
 Registers
 ---------
@@ -510,7 +515,8 @@ Link k is 0 for xp, 1 for xm, 2 for yp and 3 for ym. ``NODE``,
 ``PHASE_LEN`` and ``PHASE_COUNT`` are meant to be written while ``RUN`` is
 clear. A change of ``PHASE_LEN`` or ``PHASE_COUNT`` while running takes effect
 at the next phase start, and where the new count does not exceed the index
-that would come next, phase 0 follows. Writing ``CTRL`` with ``RUN`` clear
+that would come next, phase 0 follows (see Phases for its effect on local
+flits). Writing ``CTRL`` with ``RUN`` clear
 stops the sequencer and holds every link down, but keeps the flits already
 inside, and ``host_out`` goes on delivering the ejected flits.
 Counter values are sampled in one cycle of the access. The drops of a host

@@ -92,6 +92,15 @@ Ports
      - 6, 1
      - phase from the sequencer; ``phase_start`` is high in the first cycle
        of each phase
+   * - ``spine_phase_last``
+     - in
+     - 1
+     - high from the cycle after ``phase_start`` while the phase is the last
+       of the round
+   * - ``spine_phase_closing``
+     - in
+     - 1
+     - high in the last 8 cycles of each phase
    * - ``spine_node_x``, ``spine_node_y``, ``spine_size_x``, ``spine_size_y``
      - in
      - 4 each

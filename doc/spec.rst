@@ -259,9 +259,9 @@ Accesses to the data pair and the link table are granted in the order below.
 Every condition but the last is formed from registered state, and the enqueue
 decision does not wait for admission's take. Nor does it wait for the compare
 of the phase index that decides a change. The enqueue therefore yields to the
-read at a change in a ``phase_start`` cycle, and in any cycle in which no
-queue is loaded, whenever the lookup of the next phase is complete, even if
-the index then differs and no change is made. Note that while enqueues wait,
+read at a change in a ``phase_start`` cycle, and in any cycle before the last
+8 of a phase in which no queue is loaded, whenever the lookup of the next
+phase is complete, even if the index then differs and no change is made. Note that while enqueues wait,
 flits of one destination that leave back to back are read in two cycles of
 every three, and transit takes the third slot. The staging buffer holds the
 host flits meanwhile.
@@ -344,7 +344,10 @@ head register never holds a flit of the current destination and plays no part
 in the write-back. The phase table entry is read in the phase before its own,
 and the pointer read completes 6 cycles after the phase start. With the
 minimum phase length of 8 cycles the next head is read in cycle 6 or 7 and is
-held or returning at the change.
+held or returning at the change. The lookup is for the phase after the
+current one, which is phase 0 while the sequencer's ``phase_last`` is set, so
+the first wrap of a round and a round shortened by ``PHASE_COUNT`` are looked
+up in time like any other phase.
 
 An enqueue to an empty current destination writes the fetch pointer and not
 the pointer table. Every other refill writes the table. A refill of the next
@@ -363,9 +366,27 @@ The following cases differ from normal operation.
 - Entry rewritten. A configuration write to the entry of the next phase
   restarts its lookup. The next head and next fetch pointer are dropped, and a
   read still returning is discarded. The flit stays in its queue, whose head
-  the table still holds. If the repeated lookup is not complete at
-  ``phase_start``, the phase starts with no queue loaded and loads its queue
-  when the lookup completes.
+  the table still holds. The repeated lookup completes 6 cycles after the
+  table write, or 5 where it carries the destination over or finds the queue
+  empty, so a table write in the last 5 cycles before the phase start (4 in
+  those cases) makes the phase start late. A write one cycle earlier leaves
+  no time for the next head, and the first local flit is offered in the
+  second admission cycle. A phase that starts late starts with no
+  queue loaded, and the queue of the phase before it is written back as at
+  any change. It loads its queue when the lookup completes, unless that falls
+  in the last 8 cycles of the phase (``phase_closing`` from the sequencer).
+  From the first of those cycles the lookup turns to the following phase,
+  whose 6 cycles complete before its start, and a phase that loaded nothing
+  offers no local flit. A phase of 8 cycles closes from its start, so it
+  loses all of its local flits when it starts late. Only this one phase
+  loses local slots, at every phase length, and its flits wait for their
+  destination's next phase.
+- Phase count changed. A ``PHASE_COUNT`` write while running reaches the
+  partition's ``phase_last`` two cycles after the register, and where it
+  changes the phase that follows, that phase's lookup is repeated as for a
+  rewritten entry. A write in the last 6 cycles of a phase (5 where the
+  lookup carries over or finds the queue empty) makes the next phase start
+  late in the same way, and one a cycle earlier costs it the next head.
 - Run stopped. No flag is set while ``CTRL.RUN`` is clear. The current
   destination stays loaded and is written back at the first phase start after
   ``RUN`` is set again. The lookup turns to phase 0. A next head fetched for
@@ -479,7 +500,9 @@ Spine
      - 512-bit AXI4-Stream master
    * - ``phase_sequencer``
      - phase counter and length, sends ``phase_index`` and ``phase_start`` to
-       the four partitions in the same cycle
+       the four partitions in the same cycle, ``phase_closing`` in the last 8
+       cycles of each phase, and ``phase_last`` from the cycle after the
+       start while the phase is the last of the round
    * - ``apb_registers``
      - APB slave in ``pclk``, the bridge into ``clk``, the configuration bus
 

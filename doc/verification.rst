@@ -302,7 +302,8 @@ Local path unit bench
 ---------------------
 
 ``tb/local_path`` drives ``local_path`` alone at its ports (staging input,
-phase index and start, configuration bus, ``run``, ``local_take`` and reset)
+phase index, start, last and closing flags, configuration bus, ``run``,
+``local_take`` and reset)
 and checks it against a reference of per-destination queues. Flits of one
 destination leave in enqueue order, none is lost or sent twice, a local flit
 is offered only in an enabled phase of its destination and within its budget,
@@ -310,12 +311,22 @@ and with ``+slots`` the first flit of a phase is offered in the phase's first
 admission cycle whenever it was queued in time. The directed run places each
 case of :doc:`design_review` L1 to L7 at every offset from 4 cycles before
 the phase start to 2 after it, with budgets 0, 1, 2, 4 and 16 and phases of
-8 to 12 cycles. The random run uses three destinations, phases of 8 to 12
-cycles, random budgets, enables, entry writes, ``RUN`` toggles, phase count
-changes and resets. ``make bench-local-path`` runs both over seeds 1 to 8, in
-CI and in ``make signoff``, and its catch case runs them on a local queue that
-no longer loads the read pointer on an enqueue to an empty queue
-(``tests/cases/bad_local_queue.patch``).
+8 to 12 cycles. Two directed cases cover a late phase start.
+``late_start`` rewrites the entry of phase k+1 at every offset from 7 cycles
+before its start to 1 after it, with phases of 8, 9 and 12 cycles, and the
+first flits of phases k+2 and k+3 must be offered in their first admission
+cycle. ``short_round`` runs rounds of 2 to 6 phases of 8 and 10 cycles from
+``RUN``, once with the count lowered to 3 early in the third round, and every
+phase after the first must offer its first flit in its first admission
+cycle. The random run uses three destinations, phases of 8 to 12 cycles,
+random budgets, enables, entry writes, ``RUN`` toggles, phase count changes
+and resets. ``make bench-local-path`` runs both over seeds 1 to 8, in CI and
+in ``make signoff``, and its catch case runs them on a local queue that no
+longer loads the read pointer on an enqueue to an empty queue
+(``tests/cases/bad_local_queue.patch``) and on a local path that loads a late
+phase until its lookup completes and guesses the wrap of the index from the
+last one seen (``tests/cases/bad_late_start.patch``), where ``late_start`` and
+``short_round`` fail.
 
 The run ``entry_range`` names all 256 coordinate pairs in the phase table,
 four rounds of 64 phases of 16 cycles with budgets 0 to 3, after flits were

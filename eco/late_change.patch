@@ -47,10 +47,10 @@ index 2c79121..d555a9e 100644
  
    always_ff @(posedge clk) begin
 diff --git a/rtl/partition/link_partition.sv b/rtl/partition/link_partition.sv
-index aa6f1c3..5b05fb3 100644
+index 7f7b679..249d351 100644
 --- a/rtl/partition/link_partition.sv
 +++ b/rtl/partition/link_partition.sv
-@@ -80,9 +80,11 @@ module link_partition #(
+@@ -84,9 +84,11 @@ module link_partition #(
  
    logic [255:0] straight_flit;
    logic         straight_valid;
@@ -62,7 +62,7 @@ index aa6f1c3..5b05fb3 100644
    logic         turn_take;
    logic [255:0] local_flit;
    logic         local_valid;
-@@ -200,11 +202,13 @@ module link_partition #(
+@@ -208,11 +210,13 @@ module link_partition #(
      .clk            (clk),
      .rst_n          (core_rst_n),
      .scan_en        (scan_en),
@@ -76,7 +76,7 @@ index aa6f1c3..5b05fb3 100644
      .take           (straight_take)
    );
  
-@@ -212,11 +216,13 @@ module link_partition #(
+@@ -220,11 +224,13 @@ module link_partition #(
      .clk            (clk),
      .rst_n          (core_rst_n),
      .scan_en        (scan_en),
@@ -90,7 +90,7 @@ index aa6f1c3..5b05fb3 100644
      .take           (turn_take)
    );
  
-@@ -251,9 +257,11 @@ module link_partition #(
+@@ -261,9 +267,11 @@ module link_partition #(
      .local_flit     (local_flit),
      .local_take     (local_take),
      .straight_valid (straight_valid),

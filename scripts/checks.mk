@@ -117,7 +117,8 @@ bench-local-path:
 LOCAL_PATH_CATCH_COUNTS = 32 64 128
 
 # the same bench on a local queue whose enqueue to an empty current queue no longer sets the read pointer,
-# then the entry range test on the unmasked enable
+# on a local path whose late phase start delays the lookup of the next phase, then the entry range test
+# on the unmasked enable
 bench-local-path-catches:
 	rm -rf $(CHECKS_OUT)/bad_local_queue
 	mkdir -p $(CHECKS_OUT)/bad_local_queue
@@ -126,6 +127,13 @@ bench-local-path-catches:
 	    $(CHECKS_OUT)/bad_local_queue/local_queue.sv $(LOCAL_PATH_BENCH) --top tb_local_path \
 	    --runs tb/local_path/runs.txt --first-seed 1 --seeds 2 --jobs 4 --out $(CHECKS_OUT)/bad_local_path \
 	    --expect-failures tests/cases/bad_local_queue.expected
+	rm -rf $(CHECKS_OUT)/bad_late_start_unit
+	mkdir -p $(CHECKS_OUT)/bad_late_start_unit
+	patch -s -o - rtl/partition/local_path.sv tests/cases/bad_late_start.patch > $(CHECKS_OUT)/bad_late_start_unit/local_path.sv
+	$(BENCH_SEEDS) --sources $(filter-out rtl/partition/local_path.sv,$(link_partition_RTL)) \
+	    $(CHECKS_OUT)/bad_late_start_unit/local_path.sv $(LOCAL_PATH_BENCH) --top tb_local_path \
+	    --runs tb/local_path/runs.txt --first-seed 1 --seeds 2 --jobs 4 --out $(CHECKS_OUT)/bad_late_start_unit/runs \
+	    --expect-failures tests/cases/bad_late_start_unit.expected
 	rm -rf $(CHECKS_OUT)/bad_entry_range
 	mkdir -p $(CHECKS_OUT)/bad_entry_range
 	patch -s -o - rtl/partition/local_path.sv tests/cases/bad_entry_range.patch > $(CHECKS_OUT)/bad_entry_range/local_path.sv

@@ -31,6 +31,8 @@ module link_partition #(
   output logic         spine_local_credit,
   input  logic [5:0]   spine_phase_index,
   input  logic         spine_phase_start,
+  input  logic         spine_phase_last,
+  input  logic         spine_phase_closing,
   input  logic [3:0]   spine_node_x,
   input  logic [3:0]   spine_node_y,
   input  logic [3:0]   spine_size_x,
@@ -56,6 +58,8 @@ module link_partition #(
   logic         stage_credit;
   logic [5:0]   phase_index;
   logic         phase_start;
+  logic         phase_last;
+  logic         phase_closing;
   logic [3:0]   node_x;
   logic [3:0]   node_y;
   logic [3:0]   size_x;
@@ -118,6 +122,8 @@ module link_partition #(
     .spine_local_credit (spine_local_credit),
     .spine_phase_index  (spine_phase_index),
     .spine_phase_start  (spine_phase_start),
+    .spine_phase_last   (spine_phase_last),
+    .spine_phase_closing(spine_phase_closing),
     .spine_node_x       (spine_node_x),
     .spine_node_y       (spine_node_y),
     .spine_size_x       (spine_size_x),
@@ -135,6 +141,8 @@ module link_partition #(
     .stage_credit       (stage_credit),
     .phase_index        (phase_index),
     .phase_start        (phase_start),
+    .phase_last         (phase_last),
+    .phase_closing      (phase_closing),
     .node_x             (node_x),
     .node_y             (node_y),
     .size_x             (size_x),
@@ -232,6 +240,8 @@ module link_partition #(
     .stage_credit (stage_credit),
     .phase_index  (phase_index),
     .phase_start  (phase_start),
+    .phase_last   (phase_last),
+    .phase_closing(phase_closing),
     .cfg_valid    (table_valid),
     .cfg_write    (table_write),
     .cfg_index    (table_index),

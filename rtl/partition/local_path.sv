@@ -10,6 +10,8 @@ module local_path #(
   output logic         stage_credit,
   input  logic [5:0]   phase_index,
   input  logic         phase_start,
+  input  logic         phase_last,
+  input  logic         phase_closing,
   input  logic         cfg_valid,
   input  logic         cfg_write,
   input  logic [5:0]   cfg_index,
@@ -49,8 +51,6 @@ module local_path #(
   logic                    phase_seen;
   logic                    running;
   logic [5:0]              phase_now;
-  logic                    wrap_known;
-  logic [5:0]              wrap_index;
   logic                    current_loaded;
   logic [INDEX_WIDTH-1:0]  current_dest;
   logic [8:0]              current_count;
@@ -215,10 +215,12 @@ module local_path #(
   );
 
   // phase change decisions
+  // a phase whose lookup missed its start is loaded late only until the last 8
+  // cycles, which the lookup of the phase after it needs
   assign next_ready = (next_state == NEXT_DONE) & (next_index == phase_index);
   assign switch_normal = phase_start & next_ready;
   assign carry = switch_normal & next_follows;
-  assign immediate = !phase_start & phase_seen & !current_loaded & next_ready;
+  assign immediate = !phase_start & !phase_closing & phase_seen & !current_loaded & next_ready;
   assign load = (switch_normal & !next_follows) | immediate;
   assign unload = phase_start & !next_ready;
   assign leaving = (switch_normal & !next_follows) | unload;
@@ -229,7 +231,7 @@ module local_path #(
 
   // where a load or an unload can happen, without the index compare of next_ready
   assign change_possible = phase_start & !next_follows;
-  assign load_possible = (next_state == NEXT_DONE) & (change_possible | (phase_seen & !current_loaded));
+  assign load_possible = (next_state == NEXT_DONE) & (change_possible | (phase_seen & !current_loaded & !phase_closing));
 
   // an enqueue to the next queue in the switch cycle counts for it, and a refill gives its head
   assign load_grows = enqueue & (enqueue_dest == entry_dest);
@@ -266,16 +268,10 @@ module local_path #(
     if (!rst_n) begin
       phase_seen <= 1'b0;
       phase_now <= '0;
-      wrap_known <= 1'b0;
-      wrap_index <= '0;
     end else begin
       phase_seen <= phase_start | (phase_seen & run);
       if (phase_start) begin
         phase_now <= phase_index;
-      end
-      if (phase_start && phase_seen && phase_index == 6'd0) begin
-        wrap_known <= 1'b1;
-        wrap_index <= phase_now;
       end
     end
   end
@@ -350,25 +346,26 @@ module local_path #(
   assign head_write_slot = writeback_pending ? writeback_slot : enqueue_slot;
 
   // next phase prefetch
+  // phase_last follows the phase index by a cycle, and the phase start cycle
+  // fetches nothing
   always_comb begin
-    if (phase_seen && current_loaded) begin
-      if (wrap_known && phase_now == wrap_index) begin
-        target_index = 6'd0;
-      end else begin
-        target_index = phase_now + 6'd1;
-      end
-    end else if (phase_seen) begin
-      target_index = phase_now;
-    end else begin
+    if (!phase_seen) begin
       target_index = phase_index;
+    end else if (!current_loaded && !phase_closing) begin
+      target_index = phase_now;
+    end else if (phase_last) begin
+      target_index = 6'd0;
+    end else begin
+      target_index = phase_now + 6'd1;
     end
   end
 
+  // a phase that starts closed, being 8 cycles long, drops its late lookup at once
   always_comb begin
     restart = 1'b0;
     if (next_state != NEXT_IDLE) begin
       if (phase_start) begin
-        restart = (next_index != phase_index);
+        restart = (next_index != phase_index) | phase_closing;
       end else begin
         restart = (next_index != target_index) | (written & written_index == next_index);
       end

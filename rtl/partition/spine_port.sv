@@ -7,6 +7,8 @@ module spine_port (
   output logic         spine_local_credit,
   input  logic [5:0]   spine_phase_index,
   input  logic         spine_phase_start,
+  input  logic         spine_phase_last,
+  input  logic         spine_phase_closing,
   input  logic [3:0]   spine_node_x,
   input  logic [3:0]   spine_node_y,
   input  logic [3:0]   spine_size_x,
@@ -26,6 +28,8 @@ module spine_port (
   input  logic         stage_credit,
   output logic [5:0]   phase_index,
   output logic         phase_start,
+  output logic         phase_last,
+  output logic         phase_closing,
   output logic [3:0]   node_x,
   output logic [3:0]   node_y,
   output logic [3:0]   size_x,
@@ -74,6 +78,8 @@ module spine_port (
       spine_local_credit <= 1'b0;
       phase_index <= 6'd0;
       phase_start <= 1'b0;
+      phase_last <= 1'b0;
+      phase_closing <= 1'b0;
       node_x <= 4'd0;
       node_y <= 4'd0;
       size_x <= 4'd0;
@@ -86,6 +92,8 @@ module spine_port (
       spine_local_credit <= stage_credit;
       phase_index <= spine_phase_index;
       phase_start <= spine_phase_start;
+      phase_last <= spine_phase_last;
+      phase_closing <= spine_phase_closing;
       node_x <= spine_node_x;
       node_y <= spine_node_y;
       size_x <= spine_size_x;

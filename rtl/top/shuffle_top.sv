@@ -93,6 +93,8 @@ module shuffle_top #(
   logic [6:0]        phase_count;
   logic [5:0]        phase_index;
   logic              phase_start;
+  logic              phase_last;
+  logic              phase_closing;
 
   logic [3:0][255:0] out_flit;
   logic [3:0][1:0]   out_lane;
@@ -280,7 +282,9 @@ module shuffle_top #(
     .phase_length (phase_length),
     .phase_count  (phase_count),
     .phase_index  (phase_index),
-    .phase_start  (phase_start)
+    .phase_start  (phase_start),
+    .phase_last   (phase_last),
+    .phase_closing(phase_closing)
   );
 
   // host ingress and steering
@@ -407,6 +411,8 @@ module shuffle_top #(
     .spine_local_credit    (local_credit[0]),
     .spine_phase_index     (phase_index),
     .spine_phase_start     (phase_start),
+    .spine_phase_last      (phase_last),
+    .spine_phase_closing   (phase_closing),
     .spine_node_x          (node_x),
     .spine_node_y          (node_y),
     .spine_size_x          (size_x),
@@ -452,6 +458,8 @@ module shuffle_top #(
     .spine_local_credit    (local_credit[1]),
     .spine_phase_index     (phase_index),
     .spine_phase_start     (phase_start),
+    .spine_phase_last      (phase_last),
+    .spine_phase_closing   (phase_closing),
     .spine_node_x          (node_x),
     .spine_node_y          (node_y),
     .spine_size_x          (size_x),
@@ -497,6 +505,8 @@ module shuffle_top #(
     .spine_local_credit    (local_credit[2]),
     .spine_phase_index     (phase_index),
     .spine_phase_start     (phase_start),
+    .spine_phase_last      (phase_last),
+    .spine_phase_closing   (phase_closing),
     .spine_node_x          (node_x),
     .spine_node_y          (node_y),
     .spine_size_x          (size_x),
@@ -542,6 +552,8 @@ module shuffle_top #(
     .spine_local_credit    (local_credit[3]),
     .spine_phase_index     (phase_index),
     .spine_phase_start     (phase_start),
+    .spine_phase_last      (phase_last),
+    .spine_phase_closing   (phase_closing),
     .spine_node_x          (node_x),
     .spine_node_y          (node_y),
     .spine_size_x          (size_x),

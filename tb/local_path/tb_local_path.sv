@@ -55,6 +55,8 @@ module tb_local_path #(
   logic stage_credit;
   logic [5:0] phase_index;
   logic phase_start;
+  logic phase_last;
+  logic phase_closing;
   logic cfg_valid;
   logic cfg_write;
   logic [5:0] cfg_index;
@@ -77,6 +79,8 @@ module tb_local_path #(
     .stage_credit (stage_credit),
     .phase_index  (phase_index),
     .phase_start  (phase_start),
+    .phase_last   (phase_last),
+    .phase_closing(phase_closing),
     .cfg_valid    (cfg_valid),
     .cfg_write    (cfg_write),
     .cfg_index    (cfg_index),
@@ -115,6 +119,8 @@ module tb_local_path #(
   int sequencer_active;
   int sequencer_index;
   bit sequencer_start;
+  bit sequencer_last;
+  bit sequencer_closing;
 
   bit rst_before;
   bit run_before;
@@ -456,18 +462,22 @@ module tb_local_path #(
     end
   endfunction
 
+  // phase_last reaches the partition a cycle after the index that it describes
   function automatic void sequencer_step();
     int following;
+    sequencer_last = rst_n && sequencer_index + 1 >= phase_count;
     if (!rst_n) begin
       sequencer_running = 1'b0;
       sequencer_cycle = 0;
       sequencer_active = 64;
       sequencer_index = 0;
       sequencer_start = 1'b0;
+      sequencer_closing = 1'b0;
     end else if (!run) begin
       sequencer_running = 1'b0;
       sequencer_index = 0;
       sequencer_start = 1'b0;
+      sequencer_closing = 1'b0;
     end else if (!sequencer_running || sequencer_cycle == sequencer_active) begin
       following = sequencer_index + 1;
       sequencer_index = !sequencer_running ? 0 : (following >= phase_count) ? 0 : following;
@@ -475,7 +485,9 @@ module tb_local_path #(
       sequencer_cycle = 1;
       sequencer_active = phase_length;
       sequencer_start = 1'b1;
+      sequencer_closing = phase_length <= 8;
     end else begin
+      sequencer_closing = sequencer_cycle >= sequencer_active - 8;
       sequencer_cycle++;
       sequencer_start = 1'b0;
     end
@@ -486,6 +498,8 @@ module tb_local_path #(
     run = run_request && !reset_request;
     phase_start = sequencer_start;
     phase_index = 6'(sequencer_index);
+    phase_last = sequencer_last;
+    phase_closing = sequencer_closing;
 
     if (!rst_n) begin
       if (monitoring && !rst_before && local_valid !== 1'b0) fail("local_valid not cleared by the core reset");
@@ -634,8 +648,7 @@ module tb_local_path #(
     return make_entry(DEST_E, 1'b1, 0);
   endfunction
 
-  // Directed cases keep the phase count at 64 and act from phase 3 on. A shorter round wraps to a phase other
-  // than the one looked up, which moves the first offer after the wrap by several cycles.
+  // Directed cases keep the phase count at 64 and act from phase 3 on.
   task automatic start_phases(int length, entry_t values[$]);
     write_entries(values);
     phase_length = length;
@@ -1262,6 +1275,76 @@ module tb_local_path #(
     $display("FIGURE entry_range flits arriving during a pass %0d", arrivals);
   endtask
 
+  // a late phase start costs that phase alone
+  // The rewrite of entry k+1 near the end of phase k repeats its lookup, which may then miss the start of k+1.
+  // Phases k+2 and k+3 must still offer their first flit in the first admission cycle.
+  task automatic case_late_start();
+    int lengths[3] = '{8, 9, 12};
+    longint start;
+    longint p;
+    foreach (lengths[l]) for (int offset = -7; offset <= 1; offset++) begin
+      begin_case($sformatf("late start, phases of %0d, entry k+1 rewritten in %s", lengths[l], relative(offset, 0)));
+      if (!case_chosen) continue;
+      start_phases(lengths[l], '{idle(), idle(), idle(), make_entry(DEST_A, 1'b1, 2), make_entry(DEST_B, 1'b1, 2),
+                                 make_entry(DEST_A, 1'b1, 2), make_entry(DEST_B, 1'b1, 2), make_entry(DEST_C, 1'b1, 0)});
+      wait_phase(PHASE_K - 2, start);
+      for (int i = 0; i < 4; i++) begin
+        void'(stage_at(start + 1 + 2 * i, DEST_A, $sformatf("A%0d", i + 1), 1'b0));
+        void'(stage_at(start + 2 + 2 * i, DEST_B, $sformatf("B%0d", i + 1), 1'b0));
+      end
+      wait_phase(PHASE_K, start);
+      p = start + lengths[l];
+      reference = p;
+      void'(plan_cfg(p + offset, 1'b1, PHASE_K + 1, make_entry(DEST_B, 1'b1, 2), 1'b1));
+      expect_offer(p + lengths[l] + 1, DEST_A, "first A of phase k+2");
+      expect_offer(p + 2 * lengths[l] + 1, DEST_B, "first B of phase k+3");
+      wait_until(p + 4 * lengths[l]);
+      end_case();
+    end
+  endtask
+
+  // short rounds from their first wrap on
+  // Phase 0 follows the last phase from the first round on, and after a PHASE_COUNT change early in a phase,
+  // so every phase offers its first flit in the first admission cycle. A round of one phase carries A over,
+  // and is not lowered, since a count change that moves the next phase repeats its lookup.
+  task automatic case_short_round();
+    int lengths[2] = '{8, 10};
+    longint start;
+    foreach (lengths[l]) for (int count = 1; count <= 6; count++) for (int change = 0; change < 2; change++) begin
+      int rounds;
+      if (count == 1 && change) continue;
+      begin_case($sformatf("short round, phases of %0d, %0d phases%s", lengths[l], count,
+                           change ? ", then 3 from the third round" : ""));
+      if (!case_chosen) continue;
+      write_entries('{make_entry(DEST_A, 1'b1, 2), make_entry(DEST_B, 1'b1, 2), make_entry(DEST_A, 1'b1, 2),
+                      make_entry(DEST_B, 1'b1, 2), make_entry(DEST_A, 1'b1, 2), make_entry(DEST_B, 1'b1, 2)});
+      for (int i = 0; i < 32; i++) begin
+        void'(stage_at(cycle + 2 + 2 * i, DEST_A, $sformatf("A%0d", i + 1), 1'b0));
+        void'(stage_at(cycle + 3 + 2 * i, DEST_B, $sformatf("B%0d", i + 1), 1'b0));
+      end
+      wait_cycles(160);
+      phase_length = lengths[l];
+      phase_count = count;
+      run_request = 1'b1;
+      rounds = 0;
+      for (int phase = 0; phase < 4 * count; phase++) begin
+        int index;
+        do @(stepped); while (!phase_start);
+        start = cycle;
+        index = int'(phase_index);
+        if (index == 0) rounds++;
+        if (phase > 0)
+          expect_offer(start + 1, (index % 2 == 0) ? DEST_A : DEST_B, $sformatf("phase %0d of round %0d", index, rounds));
+        if (change && rounds == 3 && index == 0) begin
+          wait_cycles(2);
+          phase_count = 3;
+        end
+      end
+      wait_cycles(2 * lengths[l]);
+      end_case();
+    end
+  endtask
+
   task automatic run_directed();
     test_table();
     case_return_read();
@@ -1275,6 +1358,8 @@ module tb_local_path #(
     case_run_toggle();
     case_reset();
     case_phase_count();
+    case_late_start();
+    case_short_round();
   endtask
 
   initial begin
@@ -1291,6 +1376,8 @@ module tb_local_path #(
     stage_flit = '0;
     phase_start = 1'b0;
     phase_index = '0;
+    phase_last = 1'b0;
+    phase_closing = 1'b0;
     cfg_valid = 1'b0;
     cfg_write = 1'b0;
     cfg_index = '0;
@@ -1321,6 +1408,8 @@ module tb_local_path #(
       "next_enqueue": case_next_enqueue();
       "second_offer": case_second_offer();
       "budget_next": case_budget_next();
+      "late_start": case_late_start();
+      "short_round": case_short_round();
       "disabled_next": case_disabled_next();
       "carry_budget": case_carry_budget();
       "carry_enqueue": case_carry_enqueue();
