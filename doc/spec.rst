@@ -386,7 +386,10 @@ The following cases differ from normal operation.
   changes the phase that follows, that phase's lookup is repeated as for a
   rewritten entry. A write in the last 6 cycles of a phase (5 where the
   lookup carries over or finds the queue empty) makes the next phase start
-  late in the same way, and one a cycle earlier costs it the next head.
+  late in the same way, and one a cycle earlier costs it the next head. A
+  change that ends a carry-over after its reads past the old budget have
+  begun leaves the flits read with the current destination, so the new next
+  phase also starts without a next head.
 - Run stopped. No flag is set while ``CTRL.RUN`` is clear. The current
   destination stays loaded and is written back at the first phase start after
   ``RUN`` is set again. The lookup turns to phase 0. A next head fetched for

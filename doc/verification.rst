@@ -342,8 +342,8 @@ Top cases bench
 ---------------
 
 ``tb/top_cases`` instantiates ``shuffle_top`` with the testbench's link
-peers, host source and sink, APB master and scoreboard, and runs two cases
-of its own. ``reset_read`` drops ``rst_n`` at 121 points, every half ``clk``
+peers, host source and sink, APB master and scoreboard, and runs cases of
+its own. ``reset_read`` drops ``rst_n`` at 121 points, every half ``clk``
 period from the rise of ``psel`` of a ``PHASE_LEN`` read to 60 cycles later
 (shifted by a fraction that depends on the seed), for 48 cycles each. Each
 read must complete with ``pslverr`` or return the value written (77), and an
@@ -354,13 +354,37 @@ phases of 40 cycles. On every link entry 0 is enabled and names the link's
 destination plus 8 in Y, in X or in both, and entry 1 names the destination
 itself, disabled, with 10 host flits queued for it. No link may send for 4
 rounds, and once entry 1 is enabled the flits must leave in its phase. ``make
-bench-top-cases`` runs both over seeds 1 to 8, in CI and in ``make signoff``,
-and its catch case runs them on a bridge whose core reset clears the response
-(``tests/cases/bad_response_reset.patch``) and on a local path that enables an
-entry beyond the queue index (``tests/cases/bad_entry_range.patch``). The
+bench-top-cases`` runs every case over seeds 1 to 8, in CI and in ``make
+signoff``, and its catch case runs them on a bridge whose core reset clears
+the response (``tests/cases/bad_response_reset.patch``), on a local path that
+enables an entry beyond the queue index (``tests/cases/bad_entry_range.patch``)
+and on the local path before the late start repair
+(``tests/cases/bad_late_start.patch``), where the six cases below other than
+``short_phases_nine`` fail. The
 order of the core reset and acknowledge tests in ``apb_slave`` is not caught
 by a case of its own, because an access that the core finished just before a
 reset may complete either way at the pins.
+
+The phase cases run node (2, 5) of an 8 x 8 torus, whose ``xp`` link serves
+(3, 5) and (4, 5) in alternate phases, and take the phase starts from the
+sequencer inside the top. A flit admitted in the first admission cycle of a
+phase is seen at the ``xp`` pins 4 cycles after the top's phase start.
+
+- ``short_phases`` stores 125 flits for each destination under disabled
+  entries, with phases of 8 cycles and 5 phases, enables the 5 entries while
+  running, and from one round after the last write requires 4 flits, the
+  budget, in each of 8 phases, seen in cycles 4 to 7. ``short_phases_unlimited``
+  requires at least 7 without a budget, and ``short_phases_nine`` runs
+  phases of 9 cycles.
+- ``stored_start`` and ``stored_start_unlimited`` start from queues filled
+  while every entry was disabled, at every count from 2 to 9 after a core
+  reset, and require the same of every phase from phase 0 of the second
+  round on.
+- ``count_change`` writes ``PHASE_COUNT`` from 5 to 3 in phases of 60 cycles
+  early in a phase and requires every phase, the first phase 0 after it
+  included, to send its 4 flits in cycles 4 to 7. ``count_sweep`` moves the
+  write over every cycle of the phase, from 5 to 3 and back, and excuses only
+  the phase after each write, which must stay within its budget.
 
 Queue index bench
 -----------------

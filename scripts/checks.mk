@@ -167,7 +167,8 @@ bench-queue-index-catches:
 	    $(QUEUE_INDEX_BENCH) --top tb_queue_index --runs tb/queue_index/runs.txt --first-seed 1 --seeds 1 --jobs 4 \
 	    --out $(CHECKS_OUT)/bad_queue_index/node_limit --expect-failures tests/cases/bad_queue_index_node_limit.expected
 
-# the top's response across a core reset and its entries outside the torus, from a bench of their own
+# the top's response across a core reset, its entries outside the torus and its short phases, from a
+# bench of their own
 TOP_CASES_BENCH = $(sort $(wildcard sim/macros/*.sv sim/cells/*.sv)) tb/shuffle_tb_pkg.sv tb/shuffle_scoreboard_pkg.sv \
 	tb/apb_master.sv tb/host_source.sv tb/host_sink.sv tb/link_peer.sv tb/top_cases/tb_top_cases.sv
 TOP_CASES_SEED_COUNT ?= 8
@@ -177,8 +178,9 @@ bench-top-cases:
 	    --runs tb/top_cases/runs.txt --first-seed 1 --seeds $(TOP_CASES_SEED_COUNT) --jobs $(BENCH_JOBS) \
 	    --out $(CHECKS_OUT)/top_cases
 
-# the same bench on a bridge whose core reset clears the response, then on a local path that enables
-# an entry beyond the queue index
+# the same bench on a bridge whose core reset clears the response, on a local path that enables an
+# entry beyond the queue index, then on a local path that loads a phase's queue whenever its late
+# lookup completes
 bench-top-cases-catches:
 	rm -rf $(CHECKS_OUT)/bad_response_reset
 	mkdir -p $(CHECKS_OUT)/bad_response_reset
@@ -196,6 +198,14 @@ bench-top-cases-catches:
 	    $(CHECKS_OUT)/bad_top_entry_range/local_path.sv $(TOP_CASES_BENCH) --top tb_top_cases \
 	    --runs tb/top_cases/runs.txt --first-seed 1 --seeds 2 --jobs 4 --out $(CHECKS_OUT)/bad_top_entry_range/runs \
 	    --expect-failures tests/cases/bad_top_entry_range.expected
+	rm -rf $(CHECKS_OUT)/bad_late_start_top
+	mkdir -p $(CHECKS_OUT)/bad_late_start_top
+	patch -s -o - rtl/partition/local_path.sv tests/cases/bad_late_start.patch \
+	    > $(CHECKS_OUT)/bad_late_start_top/local_path.sv
+	$(BENCH_SEEDS) --sources $(filter-out rtl/partition/local_path.sv,$(shuffle_top_RTL)) \
+	    $(CHECKS_OUT)/bad_late_start_top/local_path.sv $(TOP_CASES_BENCH) --top tb_top_cases \
+	    --runs tb/top_cases/runs.txt --first-seed 1 --seeds 2 --jobs 4 --out $(CHECKS_OUT)/bad_late_start_top/runs \
+	    --expect-failures tests/cases/bad_late_start_top.expected
 
 # the eject lanes of four partitions through the spine to host_out, with the
 # collection buffers' own invariants

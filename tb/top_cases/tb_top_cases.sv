@@ -160,15 +160,45 @@ module tb_top_cases;
 
   // flits sent on each link, and the cycle in which its link_up last rose
   longint sent_cycles[4][$];
+  flit_t sent_flits[4][$];
   longint up_rose[4];
   logic [3:0] link_up_before = '0;
 
   always @(posedge clk) begin
     for (int k = 0; k < 4; k++) begin
-      if (tx_valid[k] && tx_ready[k]) sent_cycles[k].push_back(cycle);
+      if (tx_valid[k] && tx_ready[k]) begin
+        sent_cycles[k].push_back(cycle);
+        sent_flits[k].push_back(tx_flit[k]);
+      end
       if (link_up[k] && !link_up_before[k]) up_rose[k] = cycle;
     end
     link_up_before <= link_up;
+  end
+
+  function automatic void clear_sent();
+    foreach (sent_cycles[k]) begin
+      sent_cycles[k].delete();
+      sent_flits[k].delete();
+    end
+  endfunction
+
+  // phase starts of the sequencer, and each new value of the core's PHASE_COUNT register
+  longint phase_cycles[$];
+  int phase_numbers[$];
+  longint count_cycles[$];
+  int count_values[$];
+  logic [6:0] count_before;
+
+  always @(posedge clk) begin
+    if (dut.phase_start === 1'b1) begin
+      phase_cycles.push_back(cycle);
+      phase_numbers.push_back(int'(dut.phase_index));
+    end
+    if (dut.u_core_registers.phase_count !== count_before) begin
+      count_cycles.push_back(cycle);
+      count_values.push_back(int'(dut.u_core_registers.phase_count));
+    end
+    count_before = dut.u_core_registers.phase_count;
   end
 
   // register access
@@ -384,7 +414,7 @@ module tb_top_cases;
       wait_links(1'b1);
 
       // host flits, none of which may leave
-      foreach (sent_cycles[k]) sent_cycles[k].delete();
+      clear_sent();
       for (int i = 0; i < FLITS_EACH; i++)
         foreach (dests[k]) u_host_in.push(int'(dests[k][3:0]), int'(dests[k][7:4]));
       while (u_host_in.queued() != 0) @(posedge clk);
@@ -400,7 +430,7 @@ module tb_top_cases;
       set_run(1'b0);
       wait_links(1'b0);
       foreach (dests[k]) set_entry(k, 1, entries[k][1] | 32'h100);
-      foreach (sent_cycles[k]) sent_cycles[k].delete();
+      clear_sent();
       set_run(1'b1);
       wait_links(1'b1);
       begin
@@ -438,6 +468,480 @@ module tb_top_cases;
     end
   endtask
 
+  // phase cases: node (2,5) of an 8 x 8 torus, whose xp link serves (3,5) and (4,5) in alternate phases
+
+  localparam logic [15:0] PHASE_NODE = 16'h8852;
+  localparam int SHORT_PHASE_COUNT = 5;
+  localparam int SHORT_FLITS_EACH = 125;
+  localparam int WATCHED_PHASES = 8;
+  localparam int UNLIMITED_LEAST = 7;
+  localparam int STORED_COUNT_FIRST = 2;
+  localparam int STORED_COUNT_LAST = 9;
+  localparam int STORED_FLITS_BUDGET = 80;
+  localparam int STORED_FLITS_UNLIMITED = 125;
+  localparam int DRAIN_LIMIT = 20000;
+
+  // A flit admitted in the first admission cycle of a phase is shown at the xp pins 4 cycles after the
+  // top's phase_start, one of them in the partition's own phase_start register. Each phase is judged on
+  // the flits shown from then until PHASE_LEN cycles later.
+  localparam int FIRST_SHOWN = 4;
+
+  function automatic logic [7:0] alternate_dest(int phase);
+    return phase % 2 == 0 ? coordinates(3, 5) : coordinates(4, 5);
+  endfunction
+
+  task automatic set_node();
+    node_t here;
+    here = node_t'(PHASE_NODE);
+    write_reg(ADDR_NODE, 32'(here));
+    node = here;
+    u_host_in.source = here;
+  endtask
+
+  task automatic set_length(int length);
+    write_reg(ADDR_PHASE_LEN, length);
+    phase_len = length;
+  endtask
+
+  // The scoreboard takes each entry before it is written, because flits can leave under it before the
+  // write completes.
+  task automatic set_alternate_entries(int count, bit enable, int budget);
+    logic [7:0] dest;
+    for (int p = 0; p < count; p++) begin
+      dest = alternate_dest(p);
+      entries[LINK_XP][p] = phase_entry(int'(dest[3:0]), int'(dest[7:4]), enable, budget);
+      set_entry(LINK_XP, p, entries[LINK_XP][p]);
+    end
+  endtask
+
+  task automatic core_restart();
+    core_reset_fall();
+    repeat (RESET_CYCLES) @(posedge clk);
+    @(negedge clk);
+    core_reset_rise();
+    repeat (RESET_GRACE + 4) @(posedge clk);
+    repeat (4) @(posedge pclk);
+  endtask
+
+  // host flits one a beat, alternating between the two destinations, which must all wait in the xp store
+  task automatic store_flits(int each);
+    u_host_in.pair_pct = 0;
+    for (int i = 0; i < each; i++) begin
+      u_host_in.push(3, 5);
+      u_host_in.push(4, 5);
+    end
+    while (u_host_in.queued() != 0) @(posedge clk);
+    while (cycle < u_host_in.last_beat + 50) @(posedge clk);
+    if (sent_cycles[LINK_XP].size() != 0)
+      fail($sformatf("xp sent %0d flits while every entry was disabled", sent_cycles[LINK_XP].size()));
+    if (outstanding() != 2 * each)
+      fail($sformatf("%0d of %0d host flits inside before their phases open", outstanding(), 2 * each));
+  endtask
+
+  bit feeding;
+
+  task automatic drain(int total);
+    int waited;
+    waited = 0;
+    while (outstanding() != 0) begin
+      @(posedge clk);
+      waited++;
+      if (waited > DRAIN_LIMIT) begin
+        report_outstanding();
+        fail($sformatf("%0d flits still inside %0d cycles after the watch", outstanding(), DRAIN_LIMIT));
+      end
+    end
+    if (sent_cycles[LINK_XP].size() != total)
+      fail($sformatf("xp sent %0d flits, expected %0d", sent_cycles[LINK_XP].size(), total));
+  endtask
+
+  // keeps `level` flits of each destination inside, so that no queue runs dry
+  task automatic feed(int level);
+    int seen;
+    int held[2];
+    logic [7:0] dest;
+    seen = sent_flits[LINK_XP].size();
+    held = '{0, 0};
+    foreach (expected[id])
+      foreach (held[d]) if (expected[id].flit[7:0] == alternate_dest(d)) held[d]++;
+    while (feeding) begin
+      for (; seen < sent_flits[LINK_XP].size(); seen++)
+        foreach (held[d]) if (sent_flits[LINK_XP][seen][7:0] == alternate_dest(d)) held[d]--;
+      foreach (held[d]) begin
+        dest = alternate_dest(d);
+        if (held[d] < level && u_host_in.queued() < 2) begin
+          u_host_in.push(int'(dest[3:0]), int'(dest[7:4]));
+          held[d]++;
+        end
+      end
+      @(posedge clk);
+    end
+  endtask
+
+  // waits until every flit of logged phase p can have been shown
+  task automatic wait_phase_shown(int p);
+    while (phase_cycles.size() <= p + 1) @(posedge clk);
+    repeat (FIRST_SHOWN) @(posedge clk);
+  endtask
+
+  function automatic int phase_at(longint at);
+    for (int p = phase_cycles.size() - 1; p >= 0; p--)
+      if (phase_cycles[p] <= at) return p;
+    return -1;
+  endfunction
+
+  // local flits that xp showed for logged phase p, each of which must be for the phase's own destination
+  function automatic int phase_flits(int p, int length, output string shown);
+    logic [31:0] entry;
+    longint offset;
+    flit_t flit;
+    int count;
+    entry = entries[LINK_XP][phase_numbers[p]];
+    count = 0;
+    shown = "";
+    for (int i = 0; i < sent_cycles[LINK_XP].size(); i++) begin
+      offset = sent_cycles[LINK_XP][i] - phase_cycles[p];
+      flit = sent_flits[LINK_XP][i];
+      if (offset >= FIRST_SHOWN && offset < FIRST_SHOWN + length) begin
+        if (flit[11:8] != node.x || flit[15:12] != node.y)
+          fail($sformatf("xp sent flit %0d from (%0d,%0d), which is not a local flit", flit_id(flit), flit[11:8],
+                         flit[15:12]));
+        if (flit[7:0] != entry[7:0])
+          fail($sformatf("xp sent a flit to (%0d,%0d) %0d cycles after the start of phase %0d, whose entry names (%0d,%0d)",
+                         flit_dest_x(flit), flit_dest_y(flit), offset, phase_numbers[p], entry[3:0], entry[7:4]));
+        count++;
+        shown = {shown, $sformatf(" %0d", offset)};
+      end
+    end
+    return count;
+  endfunction
+
+  // cycles in which a phase's flits are shown when sent back to back from its first admission cycle
+  function automatic string on_time(int budget);
+    string cycles;
+    cycles = "";
+    for (int i = 0; i < budget; i++) cycles = {cycles, $sformatf(" %0d", FIRST_SHOWN + i)};
+    return cycles;
+  endfunction
+
+  // A phase with a budget must send exactly that many on time, and a phase without one at least
+  // UNLIMITED_LEAST.
+  function automatic int expect_phase(int p, int length, string name);
+    int budget;
+    int count;
+    string shown;
+    string wanted;
+    string seen;
+    budget = int'(entries[LINK_XP][phase_numbers[p]][20:9]);
+    count = phase_flits(p, length, shown);
+    wanted = on_time(budget);
+    seen = count == 0 ? "no local flit on xp" : $sformatf("%0d local flit%s on xp, in cycles%s after its start", count,
+                                                        count == 1 ? "" : "s", shown);
+    if (budget == 0 && count < UNLIMITED_LEAST)
+      fail($sformatf("%s: phase %0d from cycle %0d, without a budget, sent %s, expected at least %0d", name,
+                     phase_numbers[p], phase_cycles[p], seen, UNLIMITED_LEAST));
+    if (budget != 0 && shown != wanted)
+      fail($sformatf("%s: phase %0d from cycle %0d sent %s, expected %0d in cycles %0d to %0d", name,
+                     phase_numbers[p], phase_cycles[p], seen, budget, FIRST_SHOWN, FIRST_SHOWN + budget - 1));
+    return count;
+  endfunction
+
+  // short_phases: entries enabled while running, with every flit already stored
+
+  task automatic case_short_phases(int length, int budget);
+    longint written;
+    int first;
+    int total;
+    string counts;
+
+    set_node();
+    set_length(length);
+    write_reg(ADDR_PHASE_COUNT, SHORT_PHASE_COUNT);
+    phase_count = SHORT_PHASE_COUNT;
+    set_alternate_entries(SHORT_PHASE_COUNT, 1'b0, budget);
+    set_run(1'b1);
+    wait_links(1'b1);
+    clear_sent();
+    store_flits(SHORT_FLITS_EACH);
+
+    // Without a budget the stored flits would run out before the watch, so they are topped up until the
+    // last write.
+    if (budget == 0) begin
+      feeding = 1'b1;
+      fork
+        feed(SHORT_FLITS_EACH);
+      join_none
+    end
+    set_alternate_entries(SHORT_PHASE_COUNT, 1'b1, budget);
+    feeding = 1'b0;
+    written = cycle;
+
+    // watch from one round after the last write
+    while (cycle < written + length * SHORT_PHASE_COUNT) @(posedge clk);
+    first = phase_cycles.size();
+    wait_phase_shown(first + WATCHED_PHASES - 1);
+    counts = "";
+    for (int p = first; p < first + WATCHED_PHASES; p++)
+      counts = {counts, $sformatf(" %0d", expect_phase(p, length, "short phases"))};
+    $display("short phases: %0d phases of %0d cycles with budget %0d from cycle %0d sent%s local flits on xp",
+             WATCHED_PHASES, length, budget, phase_cycles[first], counts);
+
+    while (u_host_in.queued() != 0) @(posedge clk);
+    total = sent_cycles[LINK_XP].size() + outstanding();
+    drain(total);
+    $display("short phases: all %0d flits arrived at the xp neighbour", total);
+  endtask
+
+  // stored_start: RUN set again with both queues full, at every count from 2 to 9 from a core reset
+
+  task automatic case_stored_start(int budget);
+    int each;
+    int first;
+    int shown_count;
+    string shown;
+    string round_one;
+    string later;
+
+    each = budget == 0 ? STORED_FLITS_UNLIMITED : STORED_FLITS_BUDGET;
+    for (int count = STORED_COUNT_FIRST; count <= STORED_COUNT_LAST; count++) begin
+      if (count > STORED_COUNT_FIRST) core_restart();
+
+      // The flits are stored under disabled entries and phases of the reset length and count, so that
+      // the phase index cannot wrap before the run under test.
+      set_node();
+      first = phase_cycles.size();
+      set_run(1'b1);
+      wait_links(1'b1);
+      clear_sent();
+      store_flits(each);
+      for (int p = first + 1; p < phase_cycles.size(); p++)
+        if (phase_numbers[p] == 0) fail("testbench: the phase index wrapped while the flits were stored");
+
+      // phases and entries written while stopped
+      set_run(1'b0);
+      wait_links(1'b0);
+      set_length(PHASE_LEN_MIN);
+      write_reg(ADDR_PHASE_COUNT, count);
+      phase_count = count;
+      set_alternate_entries(count, 1'b1, budget);
+      first = phase_cycles.size();
+      set_run(1'b1);
+
+      wait_phase_shown(first + 3 * count - 1);
+      for (int p = first; p < first + 3 * count; p++)
+        if (phase_numbers[p] != (p - first) % count)
+          fail($sformatf("testbench: phase %0d of the run is phase %0d, expected %0d", p - first, phase_numbers[p],
+                         (p - first) % count));
+      round_one = "";
+      for (int p = first; p < first + count; p++) begin
+        shown_count = phase_flits(p, PHASE_LEN_MIN, shown);
+        round_one = {round_one, $sformatf(" %0d", shown_count)};
+      end
+      later = "";
+      for (int p = first + count; p < first + 3 * count; p++)
+        later = {later, $sformatf(" %0d", expect_phase(p, PHASE_LEN_MIN, $sformatf("stored start, %0d phases", count)))};
+      $display("stored start: %0d phases with budget %0d sent%s local flits on xp in the first round and%s in the next two",
+               count, budget, round_one, later);
+
+      drain(2 * each);
+    end
+  endtask
+
+  // count_change: PHASE_COUNT written from 5 to 3 while running, early in a phase, and in the sweep at every
+  // cycle of phase 2 and back again
+
+  localparam int CHANGE_PHASE_LEN = 60;
+  localparam int CHANGE_COUNT_BEFORE = 5;
+  localparam int CHANGE_COUNT_AFTER = 3;
+  localparam int CHANGE_BUDGET = 4;
+  localparam int CHANGE_PHASE = 2;
+  localparam int CHANGE_LANDING = 16;
+  localparam int CHANGE_MARGIN = 10;
+  localparam int CHANGE_ROUNDS = 2;
+  localparam int FEED_LEVEL = 24;
+  localparam int SWEEP_WRITE_LIMIT = 400;
+
+  // The latency of a write from its request to the core register depends on where the request falls
+  // within the clk cycle, so it is kept for each such position, in picoseconds.
+  int latency_at[longint];
+  int latency_low;
+  int latency_high;
+
+  function automatic longint clk_position();
+    return longint'($realtime / 1ps) % longint'(CLK_PERIOD_NS * 1000.0);
+  endfunction
+
+  // PHASE_COUNT written with the request raised now, which gives the cycle in which the core took it
+  task automatic write_count(int count, output longint landed);
+    longint raised;
+    longint position;
+    int seen;
+    seen = count_cycles.size();
+    raised = cycle;
+    position = clk_position();
+    write_reg(ADDR_PHASE_COUNT, count);
+    if (count_cycles.size() == seen || count_values[count_cycles.size() - 1] != count)
+      fail($sformatf("testbench: PHASE_COUNT write of %0d did not reach the core register", count));
+    landed = count_cycles[count_cycles.size() - 1];
+    latency_at[position] = int'(landed - raised);
+    if (latency_at.num() == 1 || latency_at[position] < latency_low) latency_low = latency_at[position];
+    if (latency_at.num() == 1 || latency_at[position] > latency_high) latency_high = latency_at[position];
+    phase_count = count;
+  endtask
+
+  function automatic void predict_phase(longint at, output int index, output int offset);
+    longint since;
+    since = at - phase_cycles[$];
+    index = int'((longint'(phase_numbers[$]) + since / CHANGE_PHASE_LEN) % phase_count);
+    offset = int'(since % CHANGE_PHASE_LEN);
+  endfunction
+
+  // The write is raised on the first falling pclk edge from which it can reach the core in a wanted cycle
+  // of phase CHANGE_PHASE. From a position not yet seen every latency seen so far is tried, so that no
+  // landing cycle stays out of reach behind a wrong guess.
+  task automatic aimed_count_write(int count, bit wanted[CHANGE_PHASE_LEN], output longint landed);
+    int index;
+    int offset;
+    int low;
+    int high;
+    bit found;
+    do begin
+      @(negedge pclk);
+      low = latency_at.exists(clk_position()) ? latency_at[clk_position()] : latency_low;
+      high = latency_at.exists(clk_position()) ? latency_at[clk_position()] : latency_high;
+      found = 1'b0;
+      for (int latency = low; latency <= high; latency++) begin
+        predict_phase(cycle + latency, index, offset);
+        if (index == CHANGE_PHASE && wanted[offset]) found = 1'b1;
+      end
+    end while (!found);
+    write_count(count, landed);
+  endtask
+
+  task automatic case_count_change(bit sweep);
+    longint landed;
+    int first;
+    int watch;
+    int last;
+    int landed_phase;
+    int landed_offset;
+    int left;
+    bit wanted[CHANGE_PHASE_LEN];
+    int exempt[int];
+    int after_count[3];
+    int after_first[3];
+    int after_last[3];
+    int outcome;
+    string outcomes;
+
+    set_node();
+    set_length(CHANGE_PHASE_LEN);
+    @(negedge pclk);
+    write_count(CHANGE_COUNT_BEFORE, landed);
+    set_alternate_entries(CHANGE_COUNT_BEFORE, 1'b1, CHANGE_BUDGET);
+
+    // The phase rule of the scoreboard stays off, since the count changes while running. Every phase is
+    // judged here instead.
+    first = phase_cycles.size();
+    set_run(1'b1, 1'b0);
+    wait_links(1'b1);
+    clear_sent();
+    u_host_in.pair_pct = 0;
+    feeding = 1'b1;
+    fork
+      feed(FEED_LEVEL);
+    join_none
+
+    // The watch starts after the first wrap, once both queues are filled.
+    watch = first + CHANGE_COUNT_BEFORE + 1;
+    while (phase_cycles.size() <= watch) @(posedge clk);
+
+    if (!sweep) begin
+      foreach (wanted[o]) wanted[o] = o >= CHANGE_LANDING;
+      aimed_count_write(CHANGE_COUNT_AFTER, wanted, landed);
+      landed_phase = phase_at(landed);
+      landed_offset = int'(landed - phase_cycles[landed_phase]);
+      wait_phase_shown(landed_phase);
+      left = int'(phase_cycles[landed_phase + 1] - landed);
+      if (left < CHANGE_MARGIN)
+        fail($sformatf("testbench: PHASE_COUNT reached the core %0d cycles before the end of phase %0d, fewer than %0d",
+                       left, phase_numbers[landed_phase], CHANGE_MARGIN));
+      last = landed_phase + 1 + CHANGE_ROUNDS * CHANGE_COUNT_AFTER;
+      $display("count change: PHASE_COUNT %0d reached the core in cycle %0d of phase %0d, %0d cycles before its end",
+               CHANGE_COUNT_AFTER, landed_offset, phase_numbers[landed_phase], left);
+    end else begin
+      bit covered[2][CHANGE_PHASE_LEN];
+      int after[2];
+      int direction;
+      int writes;
+      int missing;
+      after = '{CHANGE_COUNT_AFTER, CHANGE_COUNT_BEFORE};
+      writes = 0;
+      do begin
+        direction = writes % 2;
+        missing = 0;
+        foreach (wanted[o]) begin
+          wanted[o] = !covered[direction][o];
+          if (wanted[o]) missing++;
+        end
+        if (missing == 0) foreach (wanted[o]) wanted[o] = 1'b1;
+        aimed_count_write(after[direction], wanted, landed);
+        landed_phase = phase_at(landed);
+        if (phase_numbers[landed_phase] == CHANGE_PHASE)
+          covered[direction][landed - phase_cycles[landed_phase]] = 1'b1;
+        exempt[landed_phase + 1] = int'(landed - phase_cycles[landed_phase]);
+        last = landed_phase + 1 + after[direction];
+        while (phase_cycles.size() <= landed_phase + 1) @(posedge clk);
+        writes++;
+        missing = 0;
+        foreach (covered[d, o]) if (!covered[d][o]) missing++;
+      end while (missing != 0 && writes < SWEEP_WRITE_LIMIT);
+      if (missing != 0)
+        fail($sformatf("testbench: %0d writes of PHASE_COUNT left %0d of the %0d landing cycles untried", writes,
+                       missing, 2 * CHANGE_PHASE_LEN));
+      $display("count sweep: %0d writes of PHASE_COUNT reached the core in every cycle of phase %0d, from %0d to %0d and back",
+               writes, CHANGE_PHASE, CHANGE_COUNT_BEFORE, CHANGE_COUNT_AFTER);
+    end
+
+    // every watched phase, but the one after each landing in the sweep
+    // outcomes of the phase after a landing: on time, late or short
+    wait_phase_shown(last);
+    after_count = '{0, 0, 0};
+    after_first = '{CHANGE_PHASE_LEN, CHANGE_PHASE_LEN, CHANGE_PHASE_LEN};
+    after_last = '{-1, -1, -1};
+    for (int p = watch; p <= last; p++) begin
+      string shown;
+      int shown_count;
+      if (exempt.exists(p)) begin
+        shown_count = phase_flits(p, CHANGE_PHASE_LEN, shown);
+        if (shown_count > CHANGE_BUDGET)
+          fail($sformatf("phase %0d from cycle %0d sent %0d local flits on xp, over its budget of %0d", phase_numbers[p],
+                         phase_cycles[p], shown_count, CHANGE_BUDGET));
+        outcome = shown_count < CHANGE_BUDGET ? 2 : shown == on_time(CHANGE_BUDGET) ? 0 : 1;
+        after_count[outcome]++;
+        if (exempt[p] < after_first[outcome]) after_first[outcome] = exempt[p];
+        if (exempt[p] > after_last[outcome]) after_last[outcome] = exempt[p];
+      end else begin
+        void'(expect_phase(p, CHANGE_PHASE_LEN, sweep ? "count sweep" : "count change"));
+      end
+    end
+    if (sweep) begin
+      outcomes = "";
+      foreach (after_count[k])
+        if (after_count[k] != 0)
+          outcomes = {outcomes, $sformatf(", %s after %0d landings in cycles %0d to %0d of their phase", k == 0 ? "on time" :
+                                          k == 1 ? "late" : "short", after_count[k], after_first[k], after_last[k])};
+      $display("count sweep: the phase after a landing sent its local flits%s", outcomes);
+    end
+    $display("%s: %0d phases from cycle %0d sent their %0d local flits in cycles %0d to %0d after their start",
+             sweep ? "count sweep" : "count change", last - watch + 1 - exempt.num(), phase_cycles[watch], CHANGE_BUDGET,
+             FIRST_SHOWN, FIRST_SHOWN + CHANGE_BUDGET - 1);
+
+    feeding = 1'b0;
+    while (u_host_in.queued() != 0) @(posedge clk);
+    drain(sent_cycles[LINK_XP].size() + outstanding());
+  endtask
+
   // clocks, the APB clock at a phase set by the seed
 
   initial begin
@@ -462,6 +966,13 @@ module tb_top_cases;
     case (test)
       "reset_read": case_reset_read();
       "entry_outside": case_entry_outside();
+      "short_phases": case_short_phases(PHASE_LEN_MIN, 4);
+      "short_phases_unlimited": case_short_phases(PHASE_LEN_MIN, 0);
+      "short_phases_nine": case_short_phases(PHASE_LEN_MIN + 1, 4);
+      "stored_start": case_stored_start(4);
+      "stored_start_unlimited": case_stored_start(0);
+      "count_change": case_count_change(1'b0);
+      "count_sweep": case_count_change(1'b1);
       default: fail($sformatf("unknown test '%s'", test));
     endcase
     $display("FIGURE cycles %0d", cycle);
