@@ -455,6 +455,85 @@ with 4 credits fail (``make bench-eject-lane-catches``).
      - The record is committed with the change's documents.
      - ``runs/19-full-rate-count.rst``
 
+Phase lookup change
+~~~~~~~~~~~~~~~~~~~
+
+The change of the phase lookup (``phase_last`` and ``phase_closing`` from the
+sequencer, a late load only before the last 8 cycles of a phase) was
+reviewed twice against the requirements, the specification and the change
+alone, the first time in an earlier form that dropped every late phase. Each
+review ran its cases on the RTL with a copy of the local path unit bench,
+cycle-exact, and found no fault of the RTL: only the late phase lost local
+slots, and the phase after it offered its first flit on time in every case.
+The faults below were in the text and the tests.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - P1
+     - Phases of 12 cycles, entry k+1 written to the table 4 cycles before
+       its start. The text gave the repeated lookup 6 cycles from the write,
+       so the phase would load at its third cycle. A lookup in progress at
+       the phase start returns to its count probe, so it completed at the
+       fifth, the first closing cycle, and the phase sent nothing.
+     - medium
+     - The specification gives the completion for writes 5, 4 to 2 and 1
+       cycles before the start (1, 4 and 6 cycles after it), and the
+       interface the first flit 3 to 8 cycles after the start.
+     - unit bench ``late_start`` (phases of 8, 9 and 12, writes from 7
+       cycles before the start to 1 after)
+   * - P2
+     - A lookup that carries its destination over or finds its queue empty
+       has no pointer read and completes in 5 cycles, so its late windows
+       are a cycle shorter than the text gave.
+     - low
+     - The specification gives both windows.
+     - the review's own cases, outside the repository; ``count_sweep``
+       reports the window that it saw without judging it
+   * - P3
+     - Phases of 9 cycles close at their second cycle, before any late
+       lookup can complete, so they lose every local flit when late, as
+       phases of 8 do. The text named phases of 8 alone.
+     - low
+     - The specification and interface name both.
+     - unit bench ``late_start``
+   * - P4
+     - ``phase_last`` is also high in the start cycle of the phase 0 that
+       follows, and always with a round of one phase. The text described it
+       as high only during the last phase.
+     - low
+     - The partition pin table and the sequencer row state it.
+     - unit bench ``short_round`` (rounds of 1 to 6 phases)
+   * - P5
+     - ``PHASE_COUNT`` written from 3 to 5 in phases of 60 cycles, while
+       phase 2 carries its destination over into phase 0 and has read past
+       its budget for it. The new next phase has no next head, and its first
+       flit comes a cycle late.
+     - low
+     - The specification lists the case with the count change.
+     - top cases ``count_sweep`` (the phase after each write is excused)
+   * - P6
+     - The tests did not wire the old local path as a catch case, named
+       flits wrongly in ``late_start`` and left the eject lane bench's new
+       pins open.
+     - low
+     - Both catch targets run the old local path
+       (``tests/cases/bad_late_start.patch``), the labels name the phase,
+       and the pins are tied.
+     - ``make bench-local-path-catches``, ``make bench-top-cases-catches``
+
+Not a fault: ``RUN`` cleared for 5 cycles or fewer now loses the first phase
+after it, where the earlier design loaded it late. Two ``CTRL`` writes
+through the APB bridge are at least 17 ``clk`` cycles apart, so this cannot
+happen at the top. Not worked: ``PHASE_LEN`` written while running, and the
+top's ``PHASE_COUNT`` path to the partition pins beyond the top cases.
+
 Recomputed budgets
 ~~~~~~~~~~~~~~~~~~
 

@@ -408,11 +408,11 @@ The current phase keeps the entry that it read, so a write to it takes effect
 in the next round. A write that reaches the phase table in the last 5 cycles
 before the start of its phase, or a ``PHASE_COUNT`` write that reaches the
 core in the last 6 cycles of a phase and changes the phase that follows,
-makes that phase start late. Its local flits then begin about 6 cycles after
-its start, and not at all where that would fall in its last 8 cycles, which
-is always the case in a phase of 8 cycles. Its slots go to transit, its
-flits wait for their destination's next phase, and the phases after it are
-not affected. :doc:`spec` (Local queue) gives the exact cycles.
+makes that phase start late. Its local flits then begin 3 to 8 cycles after
+its start, and not at all where its lookup completes in its last 8 cycles,
+which is always the case in phases of 8 or 9 cycles. Its slots go to transit,
+its flits wait for their destination's next phase, and the phases after it
+are not affected. :doc:`spec` (Local queue) gives the exact cycles.
 
 Registers
 ---------

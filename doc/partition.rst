@@ -95,8 +95,9 @@ Ports
    * - ``spine_phase_last``
      - in
      - 1
-     - high from the cycle after ``phase_start`` while the phase is the last
-       of the round
+     - high from the cycle after the ``phase_start`` of a round's last phase
+       up to and including the next ``phase_start`` (always with a round of
+       one phase)
    * - ``spine_phase_closing``
      - in
      - 1

@@ -373,14 +373,20 @@ The following cases differ from normal operation.
   no time for the next head, and the first local flit is offered in the
   second admission cycle. A phase that starts late starts with no
   queue loaded, and the queue of the phase before it is written back as at
-  any change. It loads its queue when the lookup completes, unless that falls
+  any change. A lookup that is past its phase table read at the phase start
+  returns to its count probe, because it decided against the queue that the
+  start unloads, and a lookup not yet started waits out the start cycle. A
+  table write 5, 4 to 2 or 1 cycles before the phase start therefore
+  completes the lookup 1, 4 or 6 cycles after it (a cycle earlier for a
+  lookup without a pointer read). The phase loads its queue in that cycle
+  and offers its first local flit 2 cycles later, unless the lookup completes
   in the last 8 cycles of the phase (``phase_closing`` from the sequencer).
   From the first of those cycles the lookup turns to the following phase,
   whose 6 cycles complete before its start, and a phase that loaded nothing
-  offers no local flit. A phase of 8 cycles closes from its start, so it
-  loses all of its local flits when it starts late. Only this one phase
-  loses local slots, at every phase length, and its flits wait for their
-  destination's next phase.
+  offers no local flit. A phase of 8 or 9 cycles closes before any late
+  lookup can complete, so it loses all of its local flits when it starts
+  late. Only this one phase loses local slots, at every phase length, and its
+  flits wait for their destination's next phase.
 - Phase count changed. A ``PHASE_COUNT`` write while running reaches the
   partition's ``phase_last`` two cycles after the register, and where it
   changes the phase that follows, that phase's lookup is repeated as for a
@@ -505,7 +511,8 @@ Spine
      - phase counter and length, sends ``phase_index`` and ``phase_start`` to
        the four partitions in the same cycle, ``phase_closing`` in the last 8
        cycles of each phase, and ``phase_last`` from the cycle after the
-       start while the phase is the last of the round
+       start of a round's last phase up to the next phase start (always with
+       a round of one phase)
    * - ``apb_registers``
      - APB slave in ``pclk``, the bridge into ``clk``, the configuration bus
 
