@@ -494,6 +494,15 @@ proc net_pins {} {
 
 if {$setup_worst < 0 || $hold_worst < $eco_hold_floor || $held || $electrical} {
     set before [net_pins]
+
+    # the repair sizes and buffers only the change's own cells, because a
+    # frozen cell that drives a net the patch joined would otherwise be resized
+    foreach inst [$block getInsts] {
+        if {[dict exists $start_cells [$inst getName]]} {
+            $inst setDoNotTouch 1
+        }
+    }
+
     global_route -start_incremental
     if {$electrical} {
         repair_design
@@ -508,6 +517,11 @@ if {$setup_worst < 0 || $hold_worst < $eco_hold_floor || $held || $electrical} {
     # otherwise pad unchanged paths that met it at sign-off
     if {[worst_slack -min] < $eco_hold_floor} {
         repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
+    }
+    foreach inst [$block getInsts] {
+        if {[dict exists $start_cells [$inst getName]]} {
+            $inst setDoNotTouch 0
+        }
     }
     lock_start_cells
     detailed_placement
