@@ -1001,4 +1001,7 @@ flags) and their gates. Spare cells (about 1% of the partition, some 220
 cells, with at least 32 scan flops and NAND, NOR and mux cells) are placed
 beside the two landing buffers and the admission unit from the first layout.
 The change is an RTL patch in ``eco/`` and a script on the signed-off
-partition database.
+partition database. The new flops take spare flops, and a copied gate takes
+a spare gate of its cell within 20 um of the place that its connections give
+it. The repair after the change sizes and buffers only the change's own
+cells, so no frozen cell is resized or moved.

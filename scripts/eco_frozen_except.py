@@ -19,7 +19,7 @@ def main():
     with open(args.cells) as source:
         for number, line in enumerate(source, 1):
             fields = line.split()
-            if len(fields) < 2 or fields[0] not in KINDS + ("added", "resized", "spare"):
+            if len(fields) < 2 or fields[0] not in KINDS + ("added", "resized", "spare", "spare_gate"):
                 sys.exit(f"{args.cells}:{number}: unreadable line '{line.rstrip()}'")
             if fields[0] in KINDS:
                 names.append(fields[1])

@@ -374,7 +374,8 @@ def read_locations(path):
 class Patch:
     """Cones of the new netlist built on the database: nets of the same function
     are joined, gates of the database whose output serves no unchanged end are
-    rewired where they stand, and the rest is copied."""
+    rewired where they stand, and the rest is copied, onto spare cells where
+    one of the same cell is near."""
 
     def __init__(self, old, new, database, locations, spare_pattern, cones, inserted=()):
         self.old = old
@@ -401,6 +402,11 @@ class Patch:
         self.spares = sorted(name for name, (master, pins) in database.cells.items()
                              if re.fullmatch(spare_pattern, name) and SEQUENTIAL.match(master))
         self.spare_gates = {name for name in database.cells if name.startswith("spare_")}
+        self.free_gates = defaultdict(list)
+        for name in sorted(self.spare_gates):
+            master = database.cells[name][0]
+            if name in locations and not SEQUENTIAL.match(master) and not master.startswith("TIE"):
+                self.free_gates[master].append(name)
         self.banned = set()
         self.forced = set()
         self.clear()
@@ -416,6 +422,7 @@ class Patch:
         self.flops = {}
         self.joined = 0
         self.rewired_gates = set()
+        self.gates = []
 
     def fan_out(self, nets):
         """Nets of the new netlist that read any of nets through logic; no net of the
@@ -730,12 +737,35 @@ class Patch:
             self.connections.append((instance, "CLK", self.database.cells[nearest][1]["CLK"]))
         self.connections = [(renames.get(instance, instance), pin, net) for instance, pin, net in self.connections]
 
-    def write(self, path):
+    def assign_spare_gates(self, position, reach):
+        """Each copied gate whose master a free spare gate has takes the nearest one within
+        reach, the gate with the nearest spare first, so that the change adds fewer cells."""
+        renames = {}
+        pending = [cell for cell in self.cells if self.free_gates.get(cell[1])]
+        while pending:
+            distance, instance, spare = min(
+                (abs(position[cell[0]][0] - self.locations[spare][0])
+                 + abs(position[cell[0]][1] - self.locations[spare][1]), cell[0], spare)
+                for cell in pending for spare in self.free_gates[cell[1]])
+            if distance > reach:
+                break
+            cell = next(cell for cell in pending if cell[0] == instance)
+            renames[instance] = spare
+            self.gates.append((spare, cell[2]))
+            self.free_gates[cell[1]].remove(spare)
+            pending = [other for other in pending if other is not cell and self.free_gates.get(other[1])]
+        self.cells = [cell for cell in self.cells if cell[0] not in renames]
+        self.connections = [(renames.get(instance, instance), pin, net) for instance, pin, net in self.connections]
+
+    def write(self, path, reach):
         position = self.targets()
         self.assign_spares(position)
+        self.assign_spare_gates(position, reach)
         with open(path, "w") as patch:
             for register, (instance, kind, master) in sorted(self.flops.items()):
                 patch.write(f"flop\t{instance}\t{kind}\t{register}\n")
+            for spare, source in sorted(self.gates):
+                patch.write(f"gate\t{spare}\t{source}\n")
             for instance, master, source in self.cells:
                 x, y = position[instance]
                 patch.write(f"cell\t{instance}\t{master}\t{round(x)}\t{round(y)}\n")
@@ -757,6 +787,8 @@ def main():
     parser.add_argument("--liberty", nargs="+", required=True, help="Liberty files of the cells")
     parser.add_argument("--patterns", type=int, default=4096, help="random patterns that compare functions")
     parser.add_argument("--spares", default=r"spare_flop_\d+", help="names of the spare flops")
+    parser.add_argument("--spare-reach", type=float, default=20.0,
+                        help="farthest a copied gate may go to take a spare gate, in um")
     parser.add_argument("--inserted", nargs="*", default=[], help="output ports that layout drives, left as they are")
     parser.add_argument("--patch", required=True)
     parser.add_argument("--report", required=True)
@@ -782,7 +814,11 @@ def main():
         patch.clear()
     else:
         raise RuntimeError("joins are still refuted after ten rounds")
-    patch.write(options.patch)
+    with open(options.definition) as definition:
+        units = next((int(line.split()[3]) for line in definition if line.startswith("UNITS DISTANCE MICRONS")), None)
+    if units is None:
+        raise ValueError(f"{options.definition} gives no distance units")
+    patch.write(options.patch, options.spare_reach * units)
 
     added = sorted(set(new.by_base) - set(old.by_base))
     rows = []
@@ -799,6 +835,7 @@ def main():
         report.write(f"registers_changed {registers['changed']}\n")
         report.write(f"outputs_changed {registers['output port']}\n")
         report.write(f"cells_copied {len(patch.cells)}\n")
+        report.write(f"spare_gates_used {len(patch.gates)}\n")
         report.write(f"gates_rewired {len(patch.rewired_gates)}\n")
         report.write(f"pins_rewired {len(patch.rewires)}\n")
         report.write(f"nets_joined {patch.joined}\n")

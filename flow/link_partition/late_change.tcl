@@ -48,6 +48,7 @@ global_route -start_incremental
 set touched [dict create]
 set new_cells {}
 set spares_used {}
+set spare_gates_used {}
 proc find_net {name} {
     set net [[ord::get_db_block] findNet $name]
     if {$net eq "NULL"} {
@@ -90,6 +91,12 @@ foreach line $lines {
                 lappend spares_used $inst_name $register
             }
         }
+        gate {
+            lassign $fields kind inst_name source
+            # a spare gate is kept from the repairs of the frozen flow until used
+            [$block findInst $inst_name] setDoNotTouch 0
+            lappend spare_gates_used $inst_name $source
+        }
         cell {
             lassign $fields kind inst_name master_name x y
             set master [[ord::get_db] findMaster $master_name]
@@ -130,7 +137,7 @@ foreach line $lines {
     }
 }
 global_connect
-puts "eco: [llength $new_cells] cells added, [expr {[llength $spares_used] / 2}] spare flops used"
+puts "eco: [llength $new_cells] cells added, [expr {[llength $spares_used] / 2}] spare flops and [expr {[llength $spare_gates_used] / 2}] spare gates used"
 
 # gates of the old cones that now drive nothing, swept back to the registers
 proc is_logic {inst} {
@@ -497,9 +504,11 @@ if {$setup_worst < 0 || $hold_worst < $eco_hold_floor || $held || $electrical} {
 
     # the repair sizes and buffers only the change's own cells, because a
     # frozen cell that drives a net the patch joined would otherwise be resized
+    set held_cells {}
     foreach inst [$block getInsts] {
-        if {[dict exists $start_cells [$inst getName]]} {
+        if {[dict exists $start_cells [$inst getName]] && ![$inst isDoNotTouch]} {
             $inst setDoNotTouch 1
+            lappend held_cells $inst
         }
     }
 
@@ -518,10 +527,8 @@ if {$setup_worst < 0 || $hold_worst < $eco_hold_floor || $held || $electrical} {
     if {[worst_slack -min] < $eco_hold_floor} {
         repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
     }
-    foreach inst [$block getInsts] {
-        if {[dict exists $start_cells [$inst getName]]} {
-            $inst setDoNotTouch 0
-        }
+    foreach inst $held_cells {
+        $inst setDoNotTouch 0
     }
     lock_start_cells
     detailed_placement
@@ -601,6 +608,9 @@ foreach {kind names} [list added $added removed $gone resized $resized moved $mo
 foreach {spare register} $spares_used {
     puts $cells "spare $spare $register"
 }
+foreach {spare source} $spare_gates_used {
+    puts $cells "spare_gate $spare $source"
+}
 close $cells
 
 set summary [open $flow_out/reports/eco.summary.txt w]
@@ -610,6 +620,7 @@ puts $summary "cells_resized [llength $resized]"
 puts $summary "cells_moved [llength $moved]"
 puts $summary "nets_rerouted [dict size $rerouted]"
 puts $summary "spares_used [expr {[llength $spares_used] / 2}]"
+puts $summary "spare_gates_used [expr {[llength $spare_gates_used] / 2}]"
 puts $summary "antenna_violations $antenna_count"
 puts $summary "drc_violations $drc_count"
 
