@@ -403,9 +403,10 @@ rest on a thin margin.
    * - workload throughput
      - The goal of 4.0 is measured on the full-rate schedule (16 flits in
        phases of 32 cycles), which does not settle: over seeds 1 to 32 it
-       measures 3.755 in the mean 24 rounds ahead and 3.529 48 rounds ahead,
-       2.5 to 3.9, because every link is loaded to its capacity and a phase
-       that ends short leaves flits in the store for good. With the
+       measures 3.811 in the mean 24 rounds ahead and 3.431 48 rounds ahead,
+       3.35 to 3.9 24 rounds ahead (run record 23), because every link is
+       loaded to its capacity and a phase that ends short leaves flits in
+       the store for good. With the
        recommended spare-cycle schedule (14 flits in 29 cycles) the workload
        moves 3.862 flits per cycle at steady state on every seed, the bound
        of that schedule. The

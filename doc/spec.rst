@@ -692,8 +692,8 @@ phase that ends with budget left keeps the rest of its message in the store
 for good, because each later round sends exactly the budget. As such flits
 build up, a store fills, its partition holds the host stream, and the links
 lose many slots until the phases have sent them. Over seeds 1 to 32 the
-workload measured a mean of 3.755 flits per cycle 24 rounds ahead and 3.529
-48 rounds ahead, between 2.5 and 3.9 (run record 19).
+workload measured a mean of 3.811 flits per cycle 24 rounds ahead and 3.431
+48 rounds ahead, between 3.35 and 3.9 24 rounds ahead (run record 23).
 
 Software should therefore run the spare-cycle schedule, ``PHASE_LEN`` =
 ``2 M + 1`` with ``M`` = 14. A phase of 29 cycles holds 28 flits a link, and
@@ -930,8 +930,8 @@ balanced by length and stitched by placement, so the top has 20 ``scan_in``
 and 20 ``scan_out`` ports. Each chain holds flops of one clock only (the
 spine has 3 ``clk`` chains and 1 ``pclk`` chain), so no shift path crosses
 between the two clock trees. No chain ends on the first stage of a
-synchronizer. A partition chain holds 2,724 or 2,725 flops and a spine ``clk``
-chain 5,139 or 5,140 (4,452 before the eject lanes were deepened), so the
+synchronizer. A partition chain holds 2,723 or 2,724 flops and a spine ``clk``
+chain 5,140 (run record 23), so the
 spine sets the shift time at about 51 us per load at 100 MHz.
 
 Timing budgets

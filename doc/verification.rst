@@ -764,6 +764,21 @@ depth 12, because the first stored flit needs a lane's credits used up.
        phase's first flit instead of 12. The lone-flit case of
        ``phase_heads`` checks the other reading, in which the index itself
        has bit 1 forced, and does not catch this mutant.
+   * - ``phase_start`` ignored where a lookup in its decide step returns to
+       its count probe (``local_path``)
+     - local path unit bench, directed and random runs, every seed: a late
+       lookup decides against the queue that the phase start unloaded,
+       takes a carry-over for a load, and offers a flit twice or out of
+       order
+   * - ``phase_closing`` not set at the start of a phase of 8 cycles
+       (``phase_sequencer``)
+     - not caught. A late phase of 8 cycles then drops its lookup a cycle
+       later, so the lookup of the next phase completes in its cycle 7
+       instead of 6, where the next head is still read in time. The local
+       path unit bench, with its sequencer model changed the same way, sends
+       10,161 flits instead of 10,168 in its random run of seed 1 and breaks
+       no rule. What is lost is an enqueue or prefetch slot, which no test
+       times
    * - ``load_count != 1`` stuck at 1 (``local_queue``)
      - no longer in the RTL: the pointer at a load now follows
        ``load_unread_one``, which replaced the compare when the next head
