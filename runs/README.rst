@@ -521,3 +521,66 @@ the file named in its first column.
      -
      - 0
      - 154 of 221 windows over 9 draws
+   * - 23
+     - partition, late phase start repair
+     - sign-off, PASS
+     - +57.3
+     - 0
+     - +13.2
+     - 0
+     - 0
+     - 37,371, 6,502
+   * - 23
+     - top, late phase start repair
+     - sign-off, OPEN (goal)
+     - +77.5
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 53,041, 9,191
+   * - 23
+     - partition, late change, first patch (90 cells resized, 4 moved, 54.04%)
+     - late change stage
+     - +23.9
+     - 0
+     - +13.3
+     - 0
+     - 0
+     - 37,793
+   * - 23
+     - partition, late change, frozen cells held (54.004%)
+     - late change stage
+     - +55.9
+     - 0
+     - +13.3
+     - 0
+     - 0
+     - 37,673, 6,527
+   * - 23
+     - partition, late change on spare gates
+     - sign-off, PASS
+     - +53.7
+     - 0
+     - +13.2
+     - 0
+     - 0
+     - 37,624, 6,523
+   * - 23
+     - top, late change
+     - sign-off, OPEN (goal)
+     - +79.1
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 53,041, 9,191
+   * - 23
+     - partition after the late change, drc seeds
+     - drc
+     -
+     -
+     -
+     -
+     - 0
+     - 152 of 221 windows over 9 draws
